@@ -76,6 +76,10 @@ foreach inst [$block getInsts] {
 # repair parasitics for the nets that it changes.
 remove_fillers
 source $::env(FASTROUTE_TCL)
+# the signal layers of global routing, where a level sets its own
+if {[info exists ::env(PRE_GLOBAL_ROUTE_TCL)] && $::env(PRE_GLOBAL_ROUTE_TCL) ne ""} {
+  source $::env(PRE_GLOBAL_ROUTE_TCL)
+}
 global_route -start_incremental
 
 # ------------------------------------------------------------------------------
@@ -126,6 +130,78 @@ foreach net [$block getNets] {
   }
 }
 puts "eco: $clone_count clock buffer clones"
+
+# ------------------------------------------------------------------------------
+# SRAM clock advance
+# ------------------------------------------------------------------------------
+
+# The tree builder balances each SRAM's clock pins to the registers' through
+# a chain of delay buffers (delaybuf_*), so an SRAM is clocked up to 0.8 ns
+# after the registers that take its read data, whose clock-to-output is
+# 6.8 ns at the slow corner (run 16: -0.297 ns into the BIST engine's
+# capture registers). The last buffers of such a chain are bypassed one at
+# a time while the SRAM's read paths miss the margin and its inputs keep
+# setup and hold slack to spare. A delay buffer left with one sink is
+# bypassed by moving that sink to the buffer's input net.
+proc pin_slack {inst kind direction} {
+  set worst 1e30
+  foreach pin [get_pins -of_objects $inst -filter "direction==$direction"] {
+    set name [get_property $pin lib_pin_name]
+    if {[string match *CLK* $name]} continue
+    set slack [get_property $pin $kind]
+    if {$slack eq "" || [string is alpha $slack]} continue
+    if {$slack < $worst} { set worst $slack }
+  }
+  return $worst
+}
+
+proc clock_driver {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} { return "" }
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} { return [$other getInst] }
+  }
+  return ""
+}
+
+set read_margin  0.15
+set input_margin 0.5
+set advanced 0
+foreach inst [$block getInsts] {
+  if {![string match "RM_IHPSG13_*" [[$inst getMaster] getName]]} continue
+  set sta_inst [sta::find_instance [$inst getName]]
+  while {1} {
+    set read  [pin_slack $sta_inst slack_max output]
+    set setup [pin_slack $sta_inst slack_max input]
+    set hold  [pin_slack $sta_inst slack_min input]
+    if {$read >= $read_margin} break
+    set buffer [clock_driver [$inst findITerm A_CLK]]
+    if {$buffer eq "" || ![string match "delaybuf_*" [$buffer getName]]} break
+    set out_net [[$buffer findITerm X] getNet]
+    set in_net  [[$buffer findITerm A] getNet]
+    set sinks {}
+    foreach iterm [$out_net getITerms] {
+      if {![$iterm isOutputSignal]} { lappend sinks $iterm }
+    }
+    # every sink of the buffer must be a clock pin of this SRAM
+    set own 1
+    foreach iterm $sinks {
+      if {[$iterm getInst] ne $inst} { set own 0 }
+    }
+    if {!$own || $setup < $input_margin + 0.1 || $hold < 0.0} break
+    puts [format "eco: %s read %.3f inputs %.3f hold %.3f, bypass %s" [$inst getName] $read $setup $hold [$buffer getName]]
+    foreach iterm $sinks {
+      $iterm disconnect
+      $iterm connect $in_net
+    }
+    [$buffer findITerm A] disconnect
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $out_net
+    incr advanced
+  }
+  puts [format "eco: %s read slack %.3f ns" [$inst getName] [pin_slack $sta_inst slack_max output]]
+}
+puts "eco: $advanced SRAM clock delay buffers bypassed"
 
 # ------------------------------------------------------------------------------
 # Repair

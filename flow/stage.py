@@ -71,6 +71,7 @@ OWN_SETTINGS = {
     "SCAN_ORDER_BY_CLOCK": {"place"},
     "SCAN_END_ON_RESET":   {"place"},
     "SETUP_REPAIR_MARGIN": {"place"},
+    "SIGNAL_TOP_LAYER":    {"route", "eco"},
 }
 
 

@@ -39,3 +39,36 @@ foreach iterm [[$port getNet] getITerms] {
 if {$::forwarded_clock_buffer eq ""} {
   error "top_cts: no buffer drives axi_aclk"
 }
+
+# ------------------------------------------------------------------------------
+# West region's core clock
+# ------------------------------------------------------------------------------
+
+# The tree builder roots a clock's register tree at the centre of its sinks'
+# bounding box. The core clock's sinks in the west region (reg_bridge's core
+# side, the divider) stretched that box over u_carrier0 and u_carrier1, and
+# the root landed in the channel between them, 2 mm from the middle region
+# where nearly all sinks are: the trunks back to the middle ran through the
+# edge strips, which overflowed in global routing (run 17). Those sinks are
+# taken off the clock net here, so the tree is rooted in the middle, and
+# top_cts_post.tcl gives them a trunk along the north strip and a tree of
+# their own, balanced to the middle's registers.
+set block [ord::get_db_block]
+set ::west_clock_limit [[[$block findInst u_carrier0] getBBox] xMin]
+set ::west_clock_net "clk_west"
+set clock_net [[$block findBTerm clk] getNet]
+set west_net [odb::dbNet_create $block $::west_clock_net]
+$west_net setSigType CLOCK
+set moved 0
+foreach iterm [$clock_net getITerms] {
+  lassign [[$iterm getInst] getLocation] x y
+  if {$x < $::west_clock_limit} {
+    $iterm disconnect
+    $iterm connect $west_net
+    incr moved
+  }
+}
+if {$moved == 0} {
+  error "top_cts: no core clock sink in the west region"
+}
+puts "top_cts: $moved west region sinks taken off [$clock_net getName]"

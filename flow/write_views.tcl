@@ -44,6 +44,100 @@ if {$stem eq "6_final"} {
   file mkdir $folder
 }
 write_timing_model $folder/$::env(DESIGN_NAME)_$corner.lib
+# ------------------------------------------------------------------------------
+# Abstract
+# ------------------------------------------------------------------------------
+
+# The bloated abstract obstructs every layer that holds a shape. On
+# TopMetal1 the partition holds only its supply straps, which the abstract
+# lists as pins, so its obstruction there is dropped: the top's global
+# router gives TopMetal2 no capacity over a block whose TopMetal1 is
+# obstructed (run 17). It stays when a signal wire, a cell's obstruction or
+# a signal pin lies on TopMetal1, or, before routing, when the flow lets
+# signals route there (SIGNAL_TOP_LAYER).
+proc layer_signal_shapes {block layer} {
+  set found {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set it [odb::dbWirePathItr]
+    $it begin $wire
+    set path [odb::dbWirePath]
+    set shape [odb::dbWirePathShape]
+    set hit 0
+    while {!$hit && [$it getNextPath $path]} {
+      if {[$path cget -layer] eq $layer} { set hit 1 }
+      while {!$hit && [$it getNextShape $shape]} {
+        if {[$shape cget -layer] eq $layer} { set hit 1 }
+      }
+    }
+    if {$hit} { lappend found "net [$net getName]" }
+  }
+  set masters {}
+  foreach inst [$block getInsts] {
+    dict set masters [[$inst getMaster] getName] [$inst getMaster]
+  }
+  dict for {name master} $masters {
+    foreach box [$master getObstructions] {
+      if {[$box getTechLayer] eq $layer} { lappend found "obstruction of $name" }
+    }
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] in {POWER GROUND}} continue
+      foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+          if {[$box getTechLayer] eq $layer} { lappend found "pin $name/[$mterm getName]" }
+        }
+      }
+    }
+  }
+  return $found
+}
+
+proc drop_obstruction {path layer_name} {
+  set lines [split [string trimright [read [set handle [open $path]]] "\n"] "\n"]
+  close $handle
+  set kept {}
+  set in_obs 0
+  set skip 0
+  set dropped 0
+  foreach line $lines {
+    set word [lindex $line 0]
+    if {$word eq "OBS"} { set in_obs 1 }
+    if {$in_obs && $word eq "LAYER"} { set skip [expr {[lindex $line 1] eq $layer_name}] }
+    if {$in_obs && $word eq "END"} { set in_obs 0; set skip 0 }
+    if {$skip} { incr dropped; continue }
+    lappend kept $line
+  }
+  if {$dropped == 0} {
+    error "write_views: no $layer_name obstruction found in $path"
+  }
+  set handle [open $path w]
+  puts $handle [join $kept "\n"]
+  close $handle
+  return $dropped
+}
+
 if {$corner eq "typ"} {
-  write_abstract_lef -bloat_occupied_layers $folder/$::env(DESIGN_NAME).lef
+  set lef $folder/$::env(DESIGN_NAME).lef
+  write_abstract_lef -bloat_occupied_layers $lef
+
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set tm1 [$tech findLayer TopMetal1]
+  set found [layer_signal_shapes $block $tm1]
+  set routed 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} { set routed 1; break }
+  }
+  set top_level [[$tech findLayer $::env(SIGNAL_TOP_LAYER)] getRoutingLevel]
+  if {!$routed && $top_level >= [$tm1 getRoutingLevel]} {
+    lappend found "signal routing up to $::env(SIGNAL_TOP_LAYER)"
+  }
+  if {[llength $found] == 0} {
+    set lines [drop_obstruction $lef TopMetal1]
+    puts "write_views: TopMetal1 obstruction dropped ($lines lines), no signal shape on TopMetal1"
+  } else {
+    puts "write_views: TopMetal1 obstruction kept, [llength $found] signal shapes, first [lindex $found 0]"
+  }
 }

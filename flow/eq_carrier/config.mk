@@ -77,6 +77,11 @@ export RTLMP_ARGS          = -halo_width $(SRAM_HALO) -halo_height $(SRAM_HALO) 
 export MIN_ROUTING_LAYER   = Metal2
 export MAX_ROUTING_LAYER   = TopMetal1
 
+# From global routing on, signals end on Metal5 and TopMetal1 carries only
+# the supply straps (flow/signal_layers.tcl).
+export SIGNAL_TOP_LAYER     = Metal5
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/signal_layers.tcl
+
 # ------------------------------------------------------------------------------
 # Placement
 # ------------------------------------------------------------------------------
