@@ -55,29 +55,53 @@ module fir_lane (
   // Tap registers
   // ---------------------------------------------------------------------------
   // Taps arrive in order 0 to 15 and shift down, so tap 0 ends in entry 0.
+  // Each tap is a register of its own in a generate block. Synthesis merged
+  // an unpacked register array into wider words and renamed its bits, so they
+  // no longer paired by name with the RTL's registers.
   logic [15:0] tap_re [16];
   logic [15:0] tap_im [16];
 
-  always_ff @(posedge tap_clk) begin
-    for (int i = 0; i < 15; i++) begin
-      tap_re[i] <= tap_re[i + 1];
-      tap_im[i] <= tap_im[i + 1];
+  for (genvar t = 0; t < 16; t++) begin : g_tap
+    logic [15:0] re;
+    logic [15:0] im;
+
+    if (t == 15) begin : g_head
+      always_ff @(posedge tap_clk) begin
+        re <= tap_re_in;
+        im <= tap_im_in;
+      end
+    end else begin : g_tail
+      always_ff @(posedge tap_clk) begin
+        re <= tap_re[t + 1];
+        im <= tap_im[t + 1];
+      end
     end
-    tap_re[15] <= tap_re_in;
-    tap_im[15] <= tap_im_in;
+
+    assign tap_re[t] = re;
+    assign tap_im[t] = im;
   end
 
   // ---------------------------------------------------------------------------
   // Sample history
   // ---------------------------------------------------------------------------
   // Entry 0 holds chip n, entry 7 chip n-7, both antennas in one word.
+  // One register per entry, for the same reason as the taps.
   logic [31:0] history [8];
 
-  always_ff @(posedge hist_clk) begin
-    for (int j = 7; j > 0; j--) begin
-      history[j] <= history[j - 1];
+  for (genvar e = 0; e < 8; e++) begin : g_history
+    logic [31:0] entry;
+
+    if (e == 0) begin : g_head
+      always_ff @(posedge hist_clk) begin
+        entry <= hist_chip;
+      end
+    end else begin : g_tail
+      always_ff @(posedge hist_clk) begin
+        entry <= history[e - 1];
+      end
     end
-    history[0] <= hist_chip;
+
+    assign history[e] = entry;
   end
 
   // ---------------------------------------------------------------------------

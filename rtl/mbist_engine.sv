@@ -48,7 +48,9 @@ module mbist_engine (
   logic       down;
   logic       last_addr;
   logic       last_element;
+  logic       launch;
 
+  assign launch       = start && !busy_q && !draining_q;
   assign down         = (element_q == 3'd3) || (element_q == 3'd4);
   assign last_addr    = down ? (addr_q == 9'd0) : (addr_q == 9'd511);
   assign last_element = (element_q == 3'd5);
@@ -85,7 +87,7 @@ module mbist_engine (
       second_q   <= 1'b0;
       draining_q <= 1'b0;
       drain_q    <= '0;
-    end else if (start && !busy_q && !draining_q) begin
+    end else if (launch) begin
       busy_q    <= 1'b1;
       element_q <= '0;
       addr_q    <= '0;
@@ -118,6 +120,9 @@ module mbist_engine (
   // ---------------------------------------------------------------------------
   // SRAM-facing flops
   // ---------------------------------------------------------------------------
+  // The macros allow no operation in the cycle before or after a change of
+  // A_BIST_EN. bist_en is therefore raised on the start, one edge ahead of
+  // bist_men, and held through the four drain cycles after the last operation.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bist_en   <= 1'b0;
@@ -127,7 +132,7 @@ module mbist_engine (
       bist_addr <= '0;
       bist_data <= 1'b0;
     end else begin
-      bist_en   <= busy_q || draining_q;
+      bist_en   <= launch || busy_q || draining_q;
       bist_men  <= busy_q;
       bist_wen  <= busy_q && op_write;
       bist_ren  <= busy_q && op_read;
@@ -196,7 +201,7 @@ module mbist_engine (
       done        <= 1'b0;
     end else begin
       done <= draining_q && (drain_q == 2'd3);
-      if (start && !busy_q && !draining_q) begin
+      if (launch) begin
         result_done <= 1'b0;
         result_mask <= '0;
       end else begin
