@@ -41,7 +41,7 @@ if {$::forwarded_clock_buffer eq ""} {
 }
 
 # ------------------------------------------------------------------------------
-# West region's core clock
+# Core clock sinks with trunks of their own
 # ------------------------------------------------------------------------------
 
 # The tree builder roots a clock's register tree at the centre of its sinks'
@@ -49,26 +49,41 @@ if {$::forwarded_clock_buffer eq ""} {
 # side, the divider) stretched that box over u_carrier0 and u_carrier1, and
 # the root landed in the channel between them, 2 mm from the middle region
 # where nearly all sinks are: the trunks back to the middle ran through the
-# edge strips, which overflowed in global routing (run 17). Those sinks are
-# taken off the clock net here, so the tree is rooted in the middle, and
-# top_cts_post.tcl gives them a trunk along the north strip and a tree of
-# their own, balanced to the middle's registers.
+# edge strips, which overflowed in global routing (run 17).
+# The clock pins of the outer partitions lie in the channels, 2 mm from the
+# middle region across a partition without rows. The tree builder reached
+# them with unbuffered wires of 2 mm, whose delay shrinks less than the
+# cells' at the fast corner, so their sample inputs needed 0.4 ns of hold
+# buffers in the north strip, which overflowed there (run 20).
+# These sinks are taken off the clock net here, and top_cts_post.tcl gives
+# them buffered trunks through the rows of the middle region, the edge
+# strips and the channels.
 set block [ord::get_db_block]
-set ::west_clock_limit [[[$block findInst u_carrier0] getBBox] xMin]
-set ::west_clock_net "clk_west"
 set clock_net [[$block findBTerm clk] getNet]
-set west_net [odb::dbNet_create $block $::west_clock_net]
-$west_net setSigType CLOCK
-set moved 0
+set limit [[[$block findInst u_carrier0] getBBox] xMin]
+set ::trunk_groups [dict create]
+foreach group {west u_carrier0 u_carrier3} {
+  set net [odb::dbNet_create $block "clk_trunk_$group"]
+  $net setSigType CLOCK
+  dict set ::trunk_groups $group [$net getName]
+}
 foreach iterm [$clock_net getITerms] {
-  lassign [[$iterm getInst] getLocation] x y
-  if {$x < $::west_clock_limit} {
-    $iterm disconnect
-    $iterm connect $west_net
-    incr moved
+  set inst [$iterm getInst]
+  lassign [$inst getLocation] x y
+  if {$x < $limit} {
+    set group west
+  } elseif {[$inst getName] in {u_carrier0 u_carrier3}} {
+    set group [$inst getName]
+  } else {
+    continue
   }
+  $iterm disconnect
+  $iterm connect [$block findNet [dict get $::trunk_groups $group]]
 }
-if {$moved == 0} {
-  error "top_cts: no core clock sink in the west region"
+dict for {group name} $::trunk_groups {
+  set count [llength [[$block findNet $name] getITerms]]
+  if {$count == 0} {
+    error "top_cts: no core clock sink for the trunk $group"
+  }
+  puts "top_cts: $count sinks of $group taken off [$clock_net getName]"
 }
-puts "top_cts: $moved west region sinks taken off [$clock_net getName]"

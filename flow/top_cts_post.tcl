@@ -13,35 +13,35 @@ if {$buffer eq "NULL" || $net eq "NULL"} {
 puts "top_cts_post: $::forwarded_clock_buffer back on $::forwarded_clock_net"
 
 # ------------------------------------------------------------------------------
-# West region's core clock: trunk and tree
+# Trunks of the core clock
 # ------------------------------------------------------------------------------
 
-# top_cts.tcl took the west region's core clock sinks off the clock net.
-# A trunk of buffers, one every CTS_BUF_DISTANCE, runs from the clock port
-# along the middle of the north edge strip, which has rows, to the west
-# region and down its middle. There a tree of two levels, at most eight
-# loads a buffer as the kit's fanout limit requires, groups the sinks by
-# height, since the region is a narrow column.
-set ::cw_block [ord::get_db_block]
-set ::cw_buf   [[ord::get_db] findMaster sg13g2_buf_16]
-set ::cw_count 0
-set dbu      [$block getDbUnitsPerMicron]
-set step     [expr {$::env(CTS_BUF_DISTANCE) * $dbu}]
-set die      [$block getDieArea]
-set carrier  [[$block findInst u_carrier0] getBBox]
-set west_net [$block findNet $::west_clock_net]
-set port     [$block findBTerm clk]
-set root_net [$port getNet]
+# top_cts.tcl took three groups of core clock sinks off the clock net. Each
+# gets a trunk of buffers, one every CTS_BUF_DISTANCE, laid only where rows
+# are: the west region's along the middle of the north strip and down the
+# west region, the outer partitions' down the middle region, along the south
+# strip and up their channels. The west region's sinks then get a tree of
+# two levels, at most eight loads a buffer as the kit's fanout limit
+# requires, grouped by height, since the region is a narrow column.
+set ::trunk_block [ord::get_db_block]
+set ::trunk_buf   [[ord::get_db] findMaster sg13g2_buf_16]
+set ::trunk_count 0
+set dbu     [$block getDbUnitsPerMicron]
+set ::trunk_step [expr {$::env(CTS_BUF_DISTANCE) * $dbu}]
+set die     [$block getDieArea]
+set port    [$block findBTerm clk]
+set root    [$port getNet]
 
-proc clock_buffer {kind x y input} {
-  set inst [odb::dbInst_create $::cw_block $::cw_buf "clkwest_${kind}_$::cw_count"]
+proc clock_buffer {group x y input} {
+  set name "clktrunk_${group}_$::trunk_count"
+  set inst [odb::dbInst_create $::trunk_block $::trunk_buf $name]
   $inst setLocation [expr {int($x)}] [expr {int($y)}]
   $inst setPlacementStatus PLACED
   [$inst findITerm A] connect $input
-  set out [odb::dbNet_create $::cw_block "clkwest_${kind}_net_$::cw_count"]
+  set out [odb::dbNet_create $::trunk_block "${name}_net"]
   $out setSigType CLOCK
   [$inst findITerm X] connect $out
-  incr ::cw_count
+  incr ::trunk_count
   return $out
 }
 
@@ -55,39 +55,68 @@ proc move_load {iterm net} {
   $iterm connect $net
 }
 
-# sinks, with their places
-set sinks {}
-foreach iterm [$west_net getITerms] {
-  lassign [[$iterm getInst] getLocation] x y
-  lappend sinks [list $y $x $iterm]
+# buffers along a path of corner points, from the first one on
+proc trunk {group input points} {
+  set net $input
+  set buffers 0
+  lassign [lindex $points 0] x0 y0
+  set carry $::trunk_step
+  foreach point [lrange $points 1 end] {
+    lassign $point x1 y1
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    set position $carry
+    while {$position <= $length} {
+      set fraction [expr {double($position) / $length}]
+      set net [clock_buffer $group [expr {$x0 + ($x1 - $x0) * $fraction}] [expr {$y0 + ($y1 - $y0) * $fraction}] $net]
+      incr buffers
+      set position [expr {$position + $::trunk_step}]
+    }
+    set carry [expr {$position - $length}]
+    set x0 $x1
+    set y0 $y1
+  }
+  puts "top_cts_post: trunk $group, $buffers buffers"
+  return $net
 }
-set sinks [lsort -integer -index 0 $sinks]
-set nsinks [llength $sinks]
-set west_x [expr {([$die xMin] + [$carrier xMin]) / 2}]
-set mid_y  [expr {([$die yMin] + [$die yMax]) / 2}]
 
-# trunk: west along the north strip, then down the west region
-set strip_y [expr {([$carrier yMax] + [$die yMax]) / 2}]
 set port_box [$port getBBox]
-set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
-set trunk_net $root_net
-set trunk 0
-for {set x [expr {$port_x - $step / 2}]} {$x > $west_x} {set x [expr {$x - $step}]} {
-  set trunk_net [clock_buffer trunk $x $strip_y $trunk_net]
-  incr trunk
-}
-for {set y [expr {$strip_y - $step}]} {$y > $mid_y} {set y [expr {$y - $step}]} {
-  set trunk_net [clock_buffer trunk $west_x $y $trunk_net]
-  incr trunk
+set port_x   [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+set carrier0 [[$block findInst u_carrier0] getBBox]
+set carrier1 [[$block findInst u_carrier1] getBBox]
+set carrier2 [[$block findInst u_carrier2] getBBox]
+set carrier3 [[$block findInst u_carrier3] getBBox]
+set north_y  [expr {([$carrier0 yMax] + [$die yMax]) / 2}]
+set south_y  [expr {([$die yMin] + [$carrier0 yMin]) / 2}]
+set west_x   [expr {([$die xMin] + [$carrier0 xMin]) / 2}]
+set mid_y    [expr {([$die yMin] + [$die yMax]) / 2}]
+set lane0_x  [expr {([$carrier0 xMax] + [$carrier1 xMin]) / 2}]
+set lane3_x  [expr {([$carrier2 xMax] + [$carrier3 xMin]) / 2}]
+
+set ends [dict create]
+dict set ends west [trunk west $root [list [list $port_x $north_y] [list $west_x $north_y] [list $west_x $mid_y]]]
+set south [trunk south $root [list [list $port_x [$die yMax]] [list $port_x $south_y]]]
+foreach {group lane_x} [list u_carrier0 $lane0_x u_carrier3 $lane3_x] {
+  set pin_y [[[[$block findInst $group] findITerm clk] getBBox] yMin]
+  dict set ends $group [trunk $group $south [list [list $port_x $south_y] [list $lane_x $south_y] [list $lane_x $pin_y]]]
 }
 
-# tree: leaves of at most eight sinks, then levels of at most eight loads
+# the outer partitions' pins hang on their trunks' ends
+foreach group {u_carrier0 u_carrier3} {
+  move_load [[$block findInst $group] findITerm clk] [dict get $ends $group]
+}
+
+# west region: leaves of at most eight sinks, then levels of at most eight
 proc centre {items} {
   set sx 0; set sy 0
   foreach item $items { incr sx [lindex $item 1]; incr sy [lindex $item 0] }
   return [list [expr {$sy / [llength $items]}] [expr {$sx / [llength $items]}]]
 }
-set level $sinks
+set sinks {}
+foreach iterm [[$block findNet [dict get $::trunk_groups west]] getITerms] {
+  lassign [[$iterm getInst] getLocation] x y
+  lappend sinks [list $y $x $iterm]
+}
+set level [lsort -integer -index 0 $sinks]
 set depth 0
 while {[llength $level] > 8} {
   set groups [expr {([llength $level] + 7) / 8}]
@@ -97,9 +126,9 @@ while {[llength $level] > 8} {
     set members [lrange $level [expr {$g * $share}] [expr {($g + 1) * $share - 1}]]
     if {[llength $members] == 0} continue
     lassign [centre $members] cy cx
-    set input [odb::dbNet_create $block "clkwest_in_${depth}_$g"]
+    set input [odb::dbNet_create $block "clktrunk_west_in_${depth}_$g"]
     $input setSigType CLOCK
-    set out [clock_buffer "l$depth" $cx $cy $input]
+    set out [clock_buffer "west_l$depth" $cx $cy $input]
     foreach member $members {
       move_load [lindex $member 2] $out
     }
@@ -108,18 +137,19 @@ while {[llength $level] > 8} {
   set level $next
   incr depth
 }
-# the trunk's last net drives the top level
 foreach item $level {
-  move_load [lindex $item 2] $trunk_net
+  move_load [lindex $item 2] [dict get $ends west]
 }
-if {[$block findNet $::west_clock_net] ne "NULL"} {
-  error "top_cts_post: $::west_clock_net still has loads"
+dict for {group name} $::trunk_groups {
+  if {[$block findNet $name] ne "NULL"} {
+    error "top_cts_post: $name still has loads"
+  }
 }
-puts "top_cts_post: west core clock, $nsinks sinks, $trunk trunk buffers, tree depth $depth, $::cw_count buffers"
+puts "top_cts_post: west region tree of depth $depth over [llength $sinks] sinks, $::trunk_count buffers in all"
 detailed_placement
 
 # ------------------------------------------------------------------------------
-# Repair, with the west region balanced first
+# Repair, with the trunks balanced first
 # ------------------------------------------------------------------------------
 
 # The port budgets are taken at the registers' mean clock arrival, which the
@@ -130,8 +160,10 @@ read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# The west registers are balanced to the mean arrival of the core clock's
-# other registers by buffers added at the trunk's start.
+# Each trunk is padded with buffers after its first one until its sinks'
+# mean arrival at the slow corner reaches that of the sinks the tree builder
+# balanced: the other core registers for the west region, the inner
+# partitions' clock pins for the outer ones.
 proc mean_arrival {pins} {
   set sum 0.0
   set n 0
@@ -144,7 +176,8 @@ proc mean_arrival {pins} {
   if {$n == 0} { error "top_cts_post: no clock arrival on [llength $pins] pins" }
   return [expr {$sum / $n}]
 }
-set limit [[[$block findInst u_carrier0] getBBox] xMin]
+
+set limit [$carrier0 xMin]
 set west_pins {}
 set core_pins {}
 foreach pin [all_registers -clock clk_core -clock_pins] {
@@ -153,27 +186,51 @@ foreach pin [all_registers -clock clk_core -clock_pins] {
   if {$x < $limit} { lappend west_pins $pin } else { lappend core_pins $pin }
 }
 puts "top_cts_post: [llength $west_pins] west and [llength $core_pins] other core clock registers"
-set first [$block findInst clkwest_trunk_0]
-set first_out [[$first findITerm X] getNet]
-for {set pad 0} {$pad < 40} {incr pad} {
-  set west [mean_arrival $west_pins]
-  set core [mean_arrival $core_pins]
-  puts [format "top_cts_post: west mean arrival %.3f ns, core %.3f ns" $west $core]
-  if {$west > $core - 0.06} break
-  # a buffer after the first one of the trunk, at its place
-  lassign [$first getLocation] fx fy
-  set loads {}
-  foreach iterm [$first_out getITerms] {
-    if {![$iterm isOutputSignal]} { lappend loads $iterm }
+set inner_pins [get_pins {u_carrier1/clk u_carrier2/clk}]
+set checks [list \
+  west       $west_pins                $core_pins \
+  u_carrier0 [get_pins u_carrier0/clk] $inner_pins \
+  u_carrier3 [get_pins u_carrier3/clk] $inner_pins]
+
+# the pad point of each trunk: the output net of its first buffer
+set pad_net [dict create]
+foreach group {west u_carrier0 u_carrier3} {
+  set first ""
+  foreach inst [$block getInsts] {
+    if {[regexp "^clktrunk_${group}_(\\d+)$" [$inst getName] -> index] && ($first eq "" || $index < $first)} {
+      set first $index
+    }
   }
-  set pad_net [clock_buffer pad $fx $fy $first_out]
-  foreach load $loads {
-    move_load $load $pad_net
+  set inst [$block findInst "clktrunk_${group}_$first"]
+  dict set pad_net $group [list $inst [[$inst findITerm X] getNet]]
+}
+
+set pads 0
+for {set round 0} {$round < 40} {incr round} {
+  set padded 0
+  foreach {group pins reference} $checks {
+    set own    [mean_arrival $pins]
+    set target [mean_arrival $reference]
+    puts [format "top_cts_post: %s mean arrival %.3f ns, target %.3f ns" $group $own $target]
+    if {$own > $target - 0.06} continue
+    lassign [dict get $pad_net $group] first net
+    lassign [$first getLocation] fx fy
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} { lappend loads $iterm }
+    }
+    set new [clock_buffer "${group}_pad" $fx $fy $net]
+    foreach load $loads {
+      move_load $load $new
+    }
+    dict set pad_net $group [list $first $new]
+    incr padded
   }
-  set first_out $pad_net
+  if {$padded == 0} break
+  incr pads $padded
   estimate_parasitics -placement
 }
-puts "top_cts_post: $pad balance buffers"
+puts "top_cts_post: $pads balance buffers"
 detailed_placement
 estimate_parasitics -placement
 
