@@ -100,8 +100,8 @@ reason = "the top's own registers are swapped for scan twins at the floorplan an
 # Power
 # ------------------------------------------------------------------------------
 
-# Written by flow/drop_points.py from 2_floorplan.odb (9351.84 x 1285.20 um).
+# Written by flow/drop_points.py from 2_floorplan.odb (9349.92 x 1285.20 um).
 # The chip grid drops onto the centreline pair at x = W/4 + k W/8.
 [power]
-sources.VDD = [["TopMetal2", 2337.960, 647.600], ["TopMetal2", 3506.940, 647.600], ["TopMetal2", 4675.920, 647.600], ["TopMetal2", 5844.900, 647.600], ["TopMetal2", 7013.880, 647.600]]
-sources.VSS = [["TopMetal2", 2337.960, 637.600], ["TopMetal2", 3506.940, 637.600], ["TopMetal2", 4675.920, 637.600], ["TopMetal2", 5844.900, 637.600], ["TopMetal2", 7013.880, 637.600]]
+sources.VDD = [["TopMetal2", 2337.480, 647.600], ["TopMetal2", 3506.220, 647.600], ["TopMetal2", 4674.960, 647.600], ["TopMetal2", 5843.700, 647.600], ["TopMetal2", 7012.440, 647.600]]
+sources.VSS = [["TopMetal2", 2337.480, 637.600], ["TopMetal2", 3506.220, 637.600], ["TopMetal2", 4674.960, 637.600], ["TopMetal2", 5843.700, 637.600], ["TopMetal2", 7012.440, 637.600]]
