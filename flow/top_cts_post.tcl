@@ -160,10 +160,13 @@ read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Each trunk is padded with buffers after its first one until its sinks'
-# mean arrival at the slow corner reaches that of the sinks the tree builder
-# balanced: the other core registers for the west region, the inner
-# partitions' clock pins for the outer ones.
+# The trunks are balanced at the slow corner against the sinks that the tree
+# builder balanced: the west region against the other core registers, the
+# outer partitions' clock pins against the inner ones'. The trunks to the
+# outer partitions are longer than the tree's own latency to the inner ones
+# (run 22: 3.25 against 0.99 ns), so the tree builder's part is delayed as a
+# whole by buffers between the clock port and its roots while any trunk is
+# late, and a trunk that is early gets buffers after its first one.
 proc mean_arrival {pins} {
   set sum 0.0
   set n 0
@@ -205,31 +208,53 @@ foreach group {west u_carrier0 u_carrier3} {
   dict set pad_net $group [list $inst [[$inst findITerm X] getNet]]
 }
 
+# the tree builder's roots: every load of the port's net but the trunks'
+set main_loads {}
+foreach iterm [$root getITerms] {
+  if {![string match "clktrunk_*" [[$iterm getInst] getName]]} { lappend main_loads $iterm }
+}
+set main_net $root
+
 set pads 0
-for {set round 0} {$round < 40} {incr round} {
-  set padded 0
+set main_pads 0
+for {set round 0} {$round < 80} {incr round} {
+  set late 0
+  set early {}
   foreach {group pins reference} $checks {
     set own    [mean_arrival $pins]
     set target [mean_arrival $reference]
     puts [format "top_cts_post: %s mean arrival %.3f ns, target %.3f ns" $group $own $target]
-    if {$own > $target - 0.06} continue
-    lassign [dict get $pad_net $group] first net
-    lassign [$first getLocation] fx fy
-    set loads {}
-    foreach iterm [$net getITerms] {
-      if {![$iterm isOutputSignal]} { lappend loads $iterm }
-    }
-    set new [clock_buffer "${group}_pad" $fx $fy $net]
-    foreach load $loads {
+    if {$own > $target + 0.06} { set late 1 }
+    if {$own < $target - 0.06} { lappend early $group }
+  }
+  if {$late} {
+    set new [clock_buffer main_pad $port_x $north_y $main_net]
+    foreach load $main_loads {
       move_load $load $new
     }
-    dict set pad_net $group [list $first $new]
-    incr padded
+    set main_net $new
+    incr main_pads
+  } elseif {[llength $early] > 0} {
+    foreach group $early {
+      lassign [dict get $pad_net $group] first net
+      lassign [$first getLocation] fx fy
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} { lappend loads $iterm }
+      }
+      set new [clock_buffer "${group}_pad" $fx $fy $net]
+      foreach load $loads {
+        move_load $load $new
+      }
+      dict set pad_net $group [list $first $new]
+      incr pads
+    }
+  } else {
+    break
   }
-  if {$padded == 0} break
-  incr pads $padded
   estimate_parasitics -placement
 }
+puts "top_cts_post: $main_pads buffers ahead of the tree builder's roots"
 puts "top_cts_post: $pads balance buffers"
 detailed_placement
 estimate_parasitics -placement
