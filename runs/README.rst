@@ -194,6 +194,42 @@ produce the figure.
      - 19,579
      - -
      - 720,863
+   * - 19
+     - ``eq_carrier``
+     - ECO on the Metal5 route, sign-off checks
+     - -0.835
+     - -7.94
+     - +0.050
+     - 0
+     - 0 (routing check)
+     - -
+   * - 20
+     - ``otemanu_eq``
+     - global route (overflow)
+     - -0.533
+     - -
+     - -3.41
+     - 406
+     - -
+     - 722,460
+   * - 21
+     - ``eq_carrier``
+     - detailed route, ECO running
+     - -0.112
+     - -0.1
+     - +0.050
+     - 0
+     - 0
+     - 1,002,895
+   * - 22
+     - ``otemanu_eq``
+     - global route, detailed route started
+     - -0.146
+     - -
+     - -2.92
+     - 0
+     - -
+     - 722,460
 
 2. Records
 ==========
@@ -209,7 +245,11 @@ routed (12), the top's clock tree and global route attempt (13) and the top
 with the corrected ideal latency (14), the first sign-off checks of the
 routed partition (15), the ECO on the routed partition with its whole
 sign-off run (16), and the top with rows in its edge strips, its clock
-fixes and the cause of its global-route overflow (17), and a trial route
-of the partition with Metal5 as its top layer (18). From run
+fixes and the cause of its global-route overflow (17), a trial route
+of the partition with Metal5 as its top layer (18), the ECO and sign-off
+checks on that route (19), the top with a free TopMetal1 and the west
+region's clock trunk (20), the partition rebuilt from the RTL of commit
+``6880dfd`` (21) and the top with clock trunks to the outer partitions,
+globally routed without overflow (22). From run
 12 on, WNS, TNS and hold of a run that reached the clock tree are those after
 the tree's repair, and the overflow is the global route's total.
