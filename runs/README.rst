@@ -223,7 +223,7 @@ produce the figure.
      - 1,002,895
    * - 22
      - ``otemanu_eq``
-     - global route, detailed route started
+     - detailed route at 0 violations, antenna repair running
      - -0.146
      - -
      - -2.92

@@ -36,8 +36,8 @@ its ECO had not finished when these figures were taken, and it has no
 sign-off run. The earlier partition layouts (runs 16 and 19, RTL of
 `8443b10`) went through `signoff`, whole in run 16 and in part in run 19.
 The top has clock trunks through rows to its far sinks and reaches global
-route with no overflow (run 22). Its detailed route was started; it has no
-GDS and no sign-off run. The RTL is not frozen. Figures below come from the
+route with no overflow (run 22). Its detailed route reached 0 violations
+while antenna repair was still running; it has no GDS and no sign-off run. The RTL is not frozen. Figures below come from the
 flow of commits `05de4d6` to `0f38b3e` (runs 16 to 22) unless a row names
 another run, and each names the run record in `runs/` that made it.
 
