@@ -46,11 +46,84 @@ set middle_x0 [expr {$x1 + $width}]
 set x2 [expr {$middle_x0 + $::env(MIDDLE_REGION)}]
 set x3 [expr {$x2 + $width + $channel}]
 
-foreach {name x orient} [list u_carrier0 $x0 R0 u_carrier1 $x1 R0 u_carrier2 $x2 MY u_carrier3 $x3 MY] {
-  set inst [find_instance "*$name"]
+# The top's TopMetal1 power straps (top_pdn.tcl) reach a partition only
+# where they clear its own TopMetal1 pins, and pdngen cuts the rest to stubs
+# in the edge strips. The strips' inner power rail then has no via for about
+# 1 mm under a partition (run 26: 1.81% VDD drop). Each partition is
+# therefore moved by the least shift that leaves the power strap 4 um clear
+# of its full-height pins, and never closer than a channel to its eastern
+# neighbour or the die edge (run 27 narrowed one channel to 24.72 um, and
+# detailed routing left 16 violations there).
+set tm1_pitch   40.0
+set power_strap {17.0 23.0}
+set strap_clear 4.0
+
+proc power_pin_spans {master orient} {
+  set dbu   [[ord::get_db_block] getDbUnitsPerMicron]
+  set width [expr {[$master getWidth] / double($dbu)}]
+  set spans {}
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ni {POWER GROUND}} continue
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[[$box getTechLayer] getName] ne "TopMetal1"} continue
+        if {[$box getDY] < 0.9 * [$master getHeight]} continue
+        set lo [expr {[$box xMin] / double($dbu)}]
+        set hi [expr {[$box xMax] / double($dbu)}]
+        if {$orient eq "MY"} {
+          lassign [list [expr {$width - $hi}] [expr {$width - $lo}]] lo hi
+        }
+        lappend spans [list $lo $hi]
+      }
+    }
+  }
+  return [lsort -unique $spans]
+}
+
+proc strap_shift {spans x x_max} {
+  lassign $::power_strap strap_lo strap_hi
+  set window_lo [expr {$strap_lo - $::strap_clear}]
+  set window_hi [expr {$strap_hi + $::strap_clear}]
+  for {set step 0} {$step <= 2 * $::tm1_pitch / 0.04} {incr step} {
+    foreach shift [lsort -unique [list [expr {$step * 0.04}] [expr {-$step * 0.04}]]] {
+      if {$x + $shift > $x_max} continue
+      set clear 1
+      foreach span $spans {
+        lassign $span lo hi
+        set lo [expr {$x + $shift + $lo}]
+        set hi [expr {$x + $shift + $hi}]
+        set k  [expr {floor(($lo - $window_lo) / $::tm1_pitch)}]
+        set lo [expr {$lo - $k * $::tm1_pitch}]
+        set hi [expr {$hi - $k * $::tm1_pitch}]
+        if {$lo < $window_hi || $hi > $window_lo + $::tm1_pitch} {
+          set clear 0
+          break
+        }
+      }
+      if {$clear} {
+        return [expr {round($shift * 100) / 100.0}]
+      }
+    }
+  }
+  error "no shift within one strap pitch clears the power straps"
+}
+
+# Placed from east to west, each against its eastern neighbour. The middle
+# region may lose two strap pitches.
+set middle_min [expr {$::env(MIDDLE_REGION) - 2 * $tm1_pitch}]
+set east_edge  $die_x1
+foreach {name x orient gap} [list u_carrier3 $x3 MY $channel u_carrier2 $x2 MY $channel \
+                                  u_carrier1 $x1 R0 $middle_min u_carrier0 $x0 R0 $channel] {
+  set inst   [find_instance "*$name"]
+  set spans  [power_pin_spans [$inst getMaster] $orient]
+  set x_max  [expr {$east_edge - $gap - $width}]
+  set shift  [strap_shift $spans $x $x_max]
+  set x      [expr {$x + $shift}]
+  puts "top_macros: $name at x $x um (shift $shift um)"
   place_macro -macro_name [$inst getName] -location [list $x [expr {$core_y0 + $::env(CARRIER_Y)}]] \
     -orientation $orient -exact
   $inst setPlacementStatus FIRM
+  set east_edge $x
 }
 
 # ------------------------------------------------------------------------------

@@ -146,11 +146,16 @@ export ECO_BUFFER_INPUTS    = scan_in[16]
 
 # Hold pads on the AXI inputs, where sign-off missed hold in shift mode
 # (run 25), and test_mode free while slew and capacitance are repaired.
-# scan_in[16] gets none. Its first register is on clk_axi, clocked 1.1 ns
-# after its port budget's reference, and no delay cell closes that window:
-# four pads met hold but left setup at -1.45 ns at the slow corner.
+# scan_in[16] feeds a clk_axi register first, clocked 1.1 ns after its port
+# budget's reference. In run 26 sign-off read its hold at -0.815 ns (func,
+# slow) and -0.313 ns (func, fast), and its setup at +3.928 ns. A delay cell
+# adds about 0.65 ns at the slow corner and 0.27 ns at the fast one, so
+# three pads should leave about 0.5 ns of hold and 1.9 ns of setup. The
+# ECO's own two-corner session reads this setup short (-1.452 ns with four
+# pads), since it mixes the corners' clk_axi latency.
 export ECO_HOLD_PADS        = axi_awvalid:2 axi_awaddr*:2 axi_wvalid:2 axi_wdata*:2 \
-                              axi_wstrb*:2 axi_bready:2 axi_arvalid:2 axi_araddr*:2 axi_rready:2
+                              axi_wstrb*:2 axi_bready:2 axi_arvalid:2 axi_araddr*:2 axi_rready:2 \
+                              scan_in[16]:3
 export ECO_DESIGN_FREE_PORTS = test_mode:0
 
 # The partitions' clock pins are sinks whose insertion delay the tree
