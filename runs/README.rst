@@ -284,6 +284,15 @@ produce the figure.
      - 0
      - 16
      - 722,438
+   * - 28
+     - ``otemanu_eq``
+     - two ECO rounds, 6 route violations, no sign-off
+     - -0.368
+     - -
+     - -
+     - 0
+     - 6
+     - -
 
 2. Records
 ==========
@@ -309,7 +318,8 @@ their sign-off (23), the partition built with wire RC fitted to its
 extraction (24), the top routed to GDS with its ECO rounds and sign-off
 (25), both levels rebuilt from an empty build folder with the top's input
 hold pads (26), and a trial of the top's grid with interleaved partition
-straps (27). Runs 23, 25 and 26 give sign-off's slack (setup at the slow corner, hold
+straps (27), and the top with channel-preserving shifts and the partition's
+whole sign-off run on run 26's layout (28). Runs 23, 25 and 26 give sign-off's slack (setup at the slow corner, hold
 at the worst corner). From run
 12 on, WNS, TNS and hold of a run that reached the clock tree are those after
 the tree's repair, and the overflow is the global route's total.

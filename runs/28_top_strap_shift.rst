@@ -1,0 +1,102 @@
+.. ----------------------------------------------------------------------------
+.. 28_top_strap_shift.rst
+.. Top rebuilt with shifted partitions, partition whole run
+.. ----------------------------------------------------------------------------
+
+=====================================================================
+Run 28: ``otemanu_eq`` with shifted partitions, ``eq_carrier`` whole run
+=====================================================================
+
+1. Top layout
+=============
+
+The top was built again from its floorplan with the flow of commit
+``a40244d`` on 8 threads, over the unchanged partition of run 26. The
+partitions now move by the least shift that clears the top's TopMetal1
+power straps while every channel stays at 40 um or more, and the TopMetal2
+pairs are 12 um wide, as in run 27's trial. ``scan_in[16]`` gets three hold
+pads in the first ECO round.
+
+.. list-table:: Partition shifts of run 28
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Instance
+     - Shift (um)
+     - Neighbour gap on the east (um)
+   * - ``u_carrier0``
+     - 0
+     - 49.92 (channel)
+   * - ``u_carrier1``
+     - +9.92
+     - 1,159.04 (middle region)
+   * - ``u_carrier2``
+     - -19.52
+     - 54.72 (channel)
+   * - ``u_carrier3``
+     - -4.8
+     - 45.12 (east end region)
+
+.. list-table:: Flow figures, run 26 against run 28
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Run 26
+     - Run 28
+   * - Setup after the clock tree's repair (flow estimate)
+     - -0.146 ns
+     - -0.368 ns
+   * - Global route overflow
+     - 0
+     - 0
+   * - Detailed route, base
+     - 0 violations
+     - 1 violation after 64 iterations (TopMetal2 spacing to VDD at (2185, 1275) um, north edge strip)
+   * - First ECO round, detailed route
+     - 0 violations
+     - 0 violations (125 pads, 3 of them on ``scan_in[16]``)
+   * - Second ECO round, detailed route
+     - 0 violations
+     - 6 violations
+
+The base route left one TopMetal2 spacing violation at the north edge pair,
+which the first ECO round removed. The second, sizing-only round ended with
+6 violations, which were not read. Its layout has therefore not been
+through sign-off, and the drop, hold and routing figures of this run are
+not measured.
+
+2. Partition whole run
+======================
+
+``signoff run signoff/eq_carrier.toml`` was run whole on run 26's partition
+layout (second ECO round), pinned to 7 cores next to the top's flow. It
+ended SIGNOFF OPEN with 26 checks passed, drc among them (7,852 s), and
+open on slack, mutants and record.
+
+.. code-block:: text
+
+   OPEN  slack        41 of 42 items passed, 868 s
+           fail setup/func/slow_1p08V_125C: -0.56119 ns (at least 0), u_pn_gen.rep_long[31]$_DFFE_PN0P_/Q to u_pn_gen.rep_b[1]$_DFFE_PN0P_/D; 5 of 18469 endpoints miss
+   PASS  drc          3 of 3 items passed, 7852 s
+   OPEN  mutants      1 of 2 items passed, 5635 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught
+   SIGNOFF OPEN eq_carrier (not signed off): 26 passed; open: mutants, slack, record
+
+It was not run with ``--record``, since slack and mutants stay open.
+
+3. Assertion guard
+==================
+
+The assertions of ``fir``, ``sym_out`` and ``stat_accum`` were guarded by a
+flag set at the first reset and placed under ``ifndef SYNTHESIS``, so that
+synthesis would not see the flag. Synthesized on its own, that RTL gave the
+same count of every cell type as run 26, but different internal net names,
+so the partition's netlist is not the same file and every later stage would
+run again. The change is not committed, and the top's gatesim stays open.
+
+4. What was not run
+===================
+
+Sign-off was not run on run 28's top. The second ECO round's 6 route
+violations were not read or repaired.

@@ -42,7 +42,12 @@ wait for a partition that passes. The shift-mode hold of the AXI inputs and
 the slew of the reset gate's net, open after run 25, now pass. A grid with
 the partitions moved to clear the top's TopMetal1 straps and 12 um
 TopMetal2 pairs read 0.082% in sign-off's ir, but its detailed route left
-16 violations in a channel that the moves had narrowed (run 27). The RTL is
+16 violations in a channel that the moves had narrowed (run 27). Run 28 built the top again with the partitions moved to clear the straps
+while every channel stays at 40 um or more (commit `a40244d`), and three hold
+pads on `scan_in[16]`; its second ECO round left 6 route violations and it
+has not been through sign-off. The partition's whole sign-off run on run
+26's layout (run 28) is OPEN on slack, mutants and record only, with 26
+checks passed, DRC among them. The RTL is
 not frozen. Figures below come from run 26 unless a row names another run,
 and each names the run record in `runs/` that made it. The sign-off runs of
 run 26 were made with the configuration of commit `57931b5`, the repeated
