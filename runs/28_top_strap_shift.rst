@@ -62,9 +62,33 @@ pads in the first ECO round.
 
 The base route left one TopMetal2 spacing violation at the north edge pair,
 which the first ECO round removed. The second, sizing-only round ended with
-6 violations, which were not read. Its layout has therefore not been
-through sign-off, and the drop, hold and routing figures of this run are
-not measured.
+6 route violations, which were not repaired.
+
+Sign-off was run on the second round's layout after the flow's commits
+had landed, with every check but drc, bench, coverage, mutants, faults and
+record (``--only``, 8 cores). The lines below are from its log, taken
+before rtl and lvs had finished.
+
+.. code-block:: text
+
+   FAIL  slack        42 of 43 items passed, 540 s
+           fail pending/*: nothing fails under the pending row otemanu_eq:slack: remove the row
+   FAIL  ir           2 of 3 items passed, 1479 s
+           fail pending/*: nothing fails under the pending row otemanu_eq:ir: remove the row
+   FAIL  routing      4 of 6 items passed, 1495 s
+           fail rules/Short/TopMetal1: 8 in .../routing/violations.txt: VSS and net18132 at 3029.300 622.000 um, ...
+           fail shorts: 1 shorts: VSS to net18132 on TopVia2 at 3029.300 622.000 um
+   FAIL  clocks       11 of 13 items passed, 836 s
+           fail slew/func/typ_1p20V_25C: 217.72 ps (at most 150), g_carrier_reset[0].u_stage.rst_out_n$_DFF_P_/CLK; 1 of 5252 pins over
+   OPEN  gatesim      0 of 22 items passed, 829 s
+
+Slack and ir now pass at the top, so their pending rows are removed: the
+hold from ``scan_in[16]`` (-0.815 ns in run 26) is met with three pads, and
+the VDD drop (1.81% in run 26) is within 1%. design, size, placement,
+structure, antenna, crossings, equiv, parasitics, electrical, corners,
+grid, macros, constrained, exceptions, sdc and power pass. Routing fails on
+the second ECO round's shorts between VSS and net18132 over ``u_carrier1``,
+and clocks on one register's clock slew. Neither was analysed.
 
 2. Partition whole run
 ======================
@@ -98,5 +122,6 @@ run again. The change is not committed, and the top's gatesim stays open.
 4. What was not run
 ===================
 
-Sign-off was not run on run 28's top. The second ECO round's 6 route
-violations were not read or repaired.
+The second ECO round's shorts and the clock slew were not analysed or
+repaired. drc, bench, coverage and mutants were not run on run 28's top,
+nor the project's own checks of ``flow/signoff.sh``.

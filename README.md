@@ -44,8 +44,10 @@ the partitions moved to clear the top's TopMetal1 straps and 12 um
 TopMetal2 pairs read 0.082% in sign-off's ir, but its detailed route left
 16 violations in a channel that the moves had narrowed (run 27). Run 28 built the top again with the partitions moved to clear the straps
 while every channel stays at 40 um or more (commit `a40244d`), and three hold
-pads on `scan_in[16]`; its second ECO round left 6 route violations and it
-has not been through sign-off. The partition's whole sign-off run on run
+pads on `scan_in[16]`. Its sign-off (every check but drc, bench, coverage,
+mutants, faults and record) passes slack and ir, so the top's hold and drop
+are closed, and fails routing on 8 TopMetal1 shorts that its second ECO
+round left and clocks on one register's clock slew (217.72 ps against 150). The partition's whole sign-off run on run
 26's layout (run 28) is OPEN on slack, mutants and record only, with 26
 checks passed, DRC among them. The RTL is
 not frozen. Figures below come from run 26 unless a row names another run,
@@ -61,7 +63,7 @@ The table compares the specification's targets with the measured figures.
 | Core clock, setup at placement (slow corner, OCV, uncertainty) | WNS no worse than -0.42 ns | partition -0.006 ns; top 0.000 ns on its own paths and at the partition pins, apart from `scan_en` into the partitions (-6.0 ns against the flow's bound only; sign-off holds it at 0) | 12, 17 |
 | Core clock after the clock tree | met | partition -0.112 / +0.050 ns; top setup -0.146 ns, hold -2.92 ns on `clk_axi` registers, read with both corners in one session (met with the fast corner alone in run 20) | 21, 22 |
 | Partition sign-off timing, extracted (slow setup, fast hold) | met | setup -0.561 ns on 5 endpoints, hold met, after the second ECO round; -1.134 ns on 46 endpoints after the first | 23, 26 |
-| Partition sign-off, whole run | SIGNOFF PASS | run 23, first ECO round: OPEN on slack, electrical and mutants, drc passed; run 26, second round, every check but drc, bench, coverage, mutants, faults and record: 23 checks pass, gatesim, LVS and IR among them, and only slack stays open | 23, 26 |
+| Partition sign-off, whole run | SIGNOFF PASS | run 28, on run 26's layout: OPEN on slack (-0.561 ns), mutants (25 of 30) and record, 26 checks passed, drc among them; run 23, first ECO round: OPEN on slack, electrical and mutants | 28, 23 |
 | Solve latency, four carriers | 16,384 cycles | 11,495 cycles (12,743 at six users) | bench on `8443b10`, `scripts/solve_cycles_6.py` |
 | Window solved and equalized | 98,304 cycles | 61,287 cycles | bench on `8443b10` |
 | Partition utilization | 52% | 52.4% at floorplan, 64.55% after the ECO rounds | 04, 26 (`scripts/clock_metrics.py`) |
@@ -75,9 +77,9 @@ The table compares the specification's targets with the measured figures.
 | Scan chains within 10% of their mean | every chain | every chain of both final netlists shifts; partition 2,240 to 2,241; the top's own 1,313 against a mean of 2,055 (missed; no chain count meets it) | 26 (`scripts/scan_shift.py`) |
 | Control outputs known after reset | none unknown | 8 `scan_out` bits unknown after reset on the final netlists (missed) | 26 (`scripts/four_state.py`) |
 | Memory BIST on the netlist | every memory | 18 of 18 pass on the final netlists | 26 (`scripts/mbist_netlist.py`) |
-| Static IR drop per rail at 1.25 x peak power | 2% (24 mV) | sign-off's own figure: top VDD 1.81% (21.7 mV) against its 1% bar, partition passes; the two levels together at 1.25 x: VDD 27.2 mV (missed), VSS 1.8 mV | 26 (`scripts/ir_em.py`) |
+| Static IR drop per rail at 1.25 x peak power | 2% (24 mV) | sign-off's own figure passes at both levels (top: run 28; run 26 read 1.81%); the two levels together at 1.25 x: VDD 27.2 mV (missed), VSS 1.8 mV | 26 (`scripts/ir_em.py`) |
 | Supply current density at that current | 70% of the LEF's DC limit | at most 40.2% (top VDD), partition at most 34.1% | 26 (`scripts/ir_em.py`) |
-| Top sign-off timing, extracted | met | setup met; hold -0.815 ns (functional) and -0.373 ns (shift) from `scan_in[16]` on 2 to 3 endpoints, every other endpoint met | 26 |
+| Top sign-off timing, extracted | met | met in every mode and corner (run 28, layout with 8 open TopMetal1 shorts); run 26: hold -0.815 ns from `scan_in[16]` | 28, 26 |
 | Sign-off in every mode and corner | SIGNOFF PASS at both levels | not reached; see `signoff/pending` | 26 |
 
 The partition's whole sign-off run on its first ECO round (run 23, commit
