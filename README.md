@@ -30,15 +30,14 @@ partition after its ECO rounds (run 26) is in
 The design is **not signed off**. Both levels were rebuilt from an empty
 build folder in run 26 (flow of commits `de9f67d` to `99a1e8b`, RTL of
 `6880dfd`), which reproduced the partition of runs 21 and 23 figure for
-figure. Both levels are routed to GDS with no routing or antenna violation
-and have been through their two ECO rounds and through `signoff`. The
+figure. In run 26 both levels were routed to GDS with no routing or antenna
+violation, through their two ECO rounds and through `signoff`. The
 partition misses setup by 0.561 ns on 5 endpoints and the mutant bar (25 of
-30 against 26); every other check that run 26 ran on it passes, and its DRC
-last passed on run 23's first-round layout. The top misses hold from
-`scan_in[16]` (-0.815 ns, 2 endpoints), whose chain starts at a `clk_axi`
-register, the drop limit (1.81% against 1%), and gatesim, where assertions
-in the partition's RTL fire before the reset has arrived; lvs and levels
-wait for a partition that passes. The shift-mode hold of the AXI inputs and
+30 against 26); every other check passes, DRC included, in the whole run on run
+26's layout (run 28). In run 26 the top missed hold from `scan_in[16]` (-0.815 ns), the drop limit
+(1.81% against 1%), and gatesim, where assertions in the partition's RTL
+fire before the reset has arrived; lvs and levels wait for a partition that
+passes. The shift-mode hold of the AXI inputs and
 the slew of the reset gate's net, open after run 25, now pass. A grid with
 the partitions moved to clear the top's TopMetal1 straps and 12 um
 TopMetal2 pairs read 0.082% in sign-off's ir, but its detailed route left
