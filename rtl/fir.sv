@@ -397,12 +397,12 @@ module fir
 
   // read data arrives exactly two cycles after the grant
   always_ff @(posedge clk) begin
-    if (rd_tag2_valid) begin
-      assert (rd_data_valid);
-    end
-    if (tap_tag2) begin
-      assert (tap_rdata_valid);
-    end
+`ifndef SYNTHESIS
+    static logic reset_seen = 1'b0;
+    reset_seen <= reset_seen || !rst_n;
+    assert (!reset_seen || !rd_tag2_valid || rd_data_valid);
+    assert (!reset_seen || !tap_tag2 || tap_rdata_valid);
+`endif
   end
 
   always_ff @(posedge clk) begin

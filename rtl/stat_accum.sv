@@ -484,7 +484,21 @@ module stat_accum
 
   assign sweep_idle = !sweep_active && !(|stage_valid);
 
-  assert property (@(posedge clk) !rst_n || !$past(sweep_start, SWEEP_CYCLES) || sweep_idle);
-  assert property (@(posedge clk) !rst_n || !sweep_start || sweep_idle);
+`ifndef SYNTHESIS
+  // The first check looks back SWEEP_CYCLES cycles, so it starts only when
+  // all of that history lies after the first reset.
+  logic reset_seen = 1'b0;
+  int   reset_age  = 0;
+
+  always_ff @(posedge clk) begin
+    reset_seen <= reset_seen || !rst_n;
+    if (reset_seen && reset_age < SWEEP_CYCLES) begin
+      reset_age <= reset_age + 1;
+    end
+  end
+
+  assert property (@(posedge clk) reset_age < SWEEP_CYCLES || !rst_n || !$past(sweep_start, SWEEP_CYCLES) || sweep_idle);
+  assert property (@(posedge clk) !reset_seen || !rst_n || !sweep_start || sweep_idle);
+`endif
 
 endmodule

@@ -100,13 +100,13 @@ module sym_out
       end
     end
   end
-
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+  always_ff @(posedge clk) reset_seen <= reset_seen || !rst_n;
   // Space is reserved before a user-chip starts, so a write always finds room.
-  always_ff @(posedge clk) begin
-    assert (!(sym_push && hdr_push));
-    assert (!(fifo_write && (fifo_count == 5'(DEPTH)) && !fifo_read));
-  end
-
+  assert property (@(posedge clk) !reset_seen || !(sym_push && hdr_push));
+  assert property (@(posedge clk) !reset_seen || !(fifo_write && (fifo_count == 5'(DEPTH)) && !fifo_read));
+`endif
   // ---------------------------------------------------------------------------
   // Credits
   // ---------------------------------------------------------------------------
