@@ -85,14 +85,14 @@ gds-carrier: route-carrier
 # round's routed and extracted layout and only sizes cells and swaps pins,
 # which keeps every net's extracted parasitics.
 define eco_rounds
-	mkdir -p $(4)1 $(4) && \
+	mkdir -p $(4) $(5) && \
 	$(2) run RUN_SCRIPT=$(ROOT)/flow/extract.tcl RUN_LOG_NAME_STEM=eco_extract \
 	  EXTRACT_ODB=$(1)/6_final.odb EXTRACT_NAME=eco_before && \
 	$(2) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=eco ECO_SOURCE=$(1) && \
 	$(2) do-6_report && \
 	$(3) run RUN_SCRIPT=$(ROOT)/flow/extract.tcl RUN_LOG_NAME_STEM=eco_extract \
-	  EXTRACT_ODB=$(4)1/6_final.odb EXTRACT_NAME=eco_before && \
-	$(3) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=eco ECO_SOURCE=$(4)1 ECO_SIZING_ONLY=1 && \
+	  EXTRACT_ODB=$(4)/6_final.odb EXTRACT_NAME=eco_before && \
+	$(3) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=eco ECO_SOURCE=$(4) ECO_SIZING_ONLY=1 && \
 	$(3) do-6_report do-gds
 endef
 
@@ -102,7 +102,7 @@ CARRIER_ECO1_FLOW := $(subst FLOW_VARIANT=base,FLOW_VARIANT=eco1,$(CARRIER_FLOW)
 
 eco-carrier: gds-carrier
 	@action=check; if $(CARRIER_STAGE) eco; then :; else \
-	  $(call eco_rounds,$(CARRIER_RESULTS),$(CARRIER_ECO1_FLOW),$(CARRIER_ECO_FLOW),$(CARRIER_ECO)) && \
+	  $(call eco_rounds,$(CARRIER_RESULTS),$(CARRIER_ECO1_FLOW),$(CARRIER_ECO_FLOW),$(CARRIER_ECO)1,$(CARRIER_ECO)) && \
 	  action=record && $(CARRIER_STAGE) eco; fi
 
 # Parasitics of each level's final layout, one SPEF for the slow and one for
@@ -174,16 +174,28 @@ route-top: cts-top
 gds-top: route-top eco-carrier
 	$(call top_stage,finish,do-finish do-gds)
 
-# The same two ECO rounds on the routed top, whose second round writes the
-# flow variant eco that sign-off reads.
+# The same two ECO rounds on the routed top (flow variants eco1 and eco2),
+# and a third (flow/eco_fix.tcl) that routes again the nets which the second
+# left with violations and buffers clock pins over the slew limit; it writes
+# the flow variant eco that sign-off reads.
 TOP_ECO      := $(TOP_WORK)/results/ihp-sg13g2/otemanu_eq/eco
 TOP_ECO_FLOW := $(subst FLOW_VARIANT=base,FLOW_VARIANT=eco,$(TOP_FLOW))
 TOP_ECO1_FLOW := $(subst FLOW_VARIANT=base,FLOW_VARIANT=eco1,$(TOP_FLOW))
+TOP_ECO2_FLOW := $(subst FLOW_VARIANT=base,FLOW_VARIANT=eco2,$(TOP_FLOW))
 
 eco-top: gds-top
 	@action=check; if $(TOP_STAGE) eco; then :; else \
-	  $(call eco_rounds,$(TOP_RESULTS),$(TOP_ECO1_FLOW),$(TOP_ECO_FLOW),$(TOP_ECO)) && \
+	  $(call eco_rounds,$(TOP_RESULTS),$(TOP_ECO1_FLOW),$(TOP_ECO2_FLOW),$(TOP_ECO)1,$(TOP_ECO)2) && \
+	  $(call eco_fix,$(TOP_ECO)2,$(TOP_ECO_FLOW),$(TOP_ECO)) && \
 	  action=record && $(TOP_STAGE) eco; fi
+
+define eco_fix
+	mkdir -p $(3) && \
+	$(2) run RUN_SCRIPT=$(ROOT)/flow/extract.tcl RUN_LOG_NAME_STEM=eco_extract \
+	  EXTRACT_ODB=$(1)/6_final.odb EXTRACT_NAME=eco_before && \
+	$(2) run RUN_SCRIPT=$(ROOT)/flow/eco_fix.tcl RUN_LOG_NAME_STEM=eco_fix ECO_SOURCE=$(1) && \
+	$(2) do-6_report do-gds
+endef
 
 spef-top: eco-top
 	$(TOP_ECO_FLOW) run RUN_SCRIPT=$(ROOT)/flow/extract.tcl RUN_LOG_NAME_STEM=final_extract \

@@ -61,6 +61,8 @@ FLOW_STAGE = {
 OWN_SETTINGS = {
     "FLOW_SDC":        {"cts", "eco"},
     "ECO_TCL":         {"eco"},
+    "ECO_FIX_TCL":     {"eco"},
+    "ECO_CLOCK_SLEW":  {"eco"},
     "ECO_HOLD_SKIP_CLOCKS": {"eco"},
     "ECO_BUFFER_INPUTS":    {"eco"},
     "ECO_SIZING_ONLY":      {"eco"},

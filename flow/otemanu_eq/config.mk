@@ -139,6 +139,11 @@ include $(FLOW_SCRIPTS)/backend.mk
 # its divider; it is judged by sign-off with the fast corner alone.
 export ECO_TCL              = $(FLOW_SCRIPTS)/eco.tcl
 export ECO_HOLD_SKIP_CLOCKS = clk_axi
+# A third round (make eco-top) routes again the nets that the second left
+# with violations, and buffers clock pins whose slow-corner slew passes
+# ECO_CLOCK_SLEW (ns), sign-off's clock slew limit (150 ps, run 28).
+export ECO_FIX_TCL          = $(FLOW_SCRIPTS)/eco_fix.tcl
+export ECO_CLOCK_SLEW       = 0.15
 
 # Scan stitching after placement joins the first register of chain 16
 # straight to its port, after the flow has buffered the ports.
