@@ -293,6 +293,15 @@ produce the figure.
      - 0
      - 6
      - -
+   * - 29
+     - ``otemanu_eq``
+     - third ECO round on run 28 and sign-off
+     - +0.225
+     - -
+     - +0.014
+     - 0
+     - 0
+     - -
 
 2. Records
 ==========
@@ -319,7 +328,9 @@ extraction (24), the top routed to GDS with its ECO rounds and sign-off
 (25), both levels rebuilt from an empty build folder with the top's input
 hold pads (26), and a trial of the top's grid with interleaved partition
 straps (27), and the top with channel-preserving shifts and the partition's
-whole sign-off run on run 26's layout (28). Runs 23, 25 and 26 give sign-off's slack (setup at the slow corner, hold
+whole sign-off run on run 26's layout (28), and a third ECO round on the
+top that routes the second round's violations again and buffers one clock
+pin, with the assertion guard that lets the top's gatesim pass (29). Runs 23, 25, 26 and 29 give sign-off's slack (setup at the slow corner, hold
 at the worst corner). From run
 12 on, WNS, TNS and hold of a run that reached the clock tree are those after
 the tree's repair, and the overflow is the global route's total.

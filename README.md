@@ -18,7 +18,7 @@ despreads each user's DRC, ACK and traffic symbols.
 
 ![Routed otemanu_eq](doc/images/otemanu_eq_route.png)
 
-*The chip after its detailed route and both ECO rounds (run 26), die
+*The chip after its detailed route and three ECO rounds (run 29), die
 9,350 x 1,285 um: the four `eq_carrier` partitions (light blue, R0, R0, MY,
 MY), the middle region with the solver's logic and its two SRAMs, the west
 and east end regions, and the port buffers in the edge strips. The routed
@@ -30,30 +30,29 @@ partition after its ECO rounds (run 26) is in
 The design is **not signed off**. Both levels were rebuilt from an empty
 build folder in run 26 (flow of commits `de9f67d` to `99a1e8b`, RTL of
 `6880dfd`), which reproduced the partition of runs 21 and 23 figure for
-figure. In run 26 both levels were routed to GDS with no routing or antenna
-violation, through their two ECO rounds and through `signoff`. The
-partition misses setup by 0.561 ns on 5 endpoints and the mutant bar (25 of
-30 against 26); every other check passes, DRC included, in the whole run on run
-26's layout (run 28). In run 26 the top missed hold from `scan_in[16]` (-0.815 ns), the drop limit
-(1.81% against 1%), and gatesim, where assertions in the partition's RTL
-fire before the reset has arrived; lvs and levels wait for a partition that
-passes. The shift-mode hold of the AXI inputs and
-the slew of the reset gate's net, open after run 25, now pass. A grid with
-the partitions moved to clear the top's TopMetal1 straps and 12 um
-TopMetal2 pairs read 0.082% in sign-off's ir, but its detailed route left
-16 violations in a channel that the moves had narrowed (run 27). Run 28 built the top again with the partitions moved to clear the straps
-while every channel stays at 40 um or more (commit `a40244d`), and three hold
-pads on `scan_in[16]`. Its sign-off (every check but drc, bench, coverage,
-mutants, faults and record) passes slack and ir, so the top's hold and drop
-are closed, and fails routing on 8 TopMetal1 shorts that its second ECO
-round left and clocks on one register's clock slew (217.72 ps against 150). The partition's whole sign-off run on run
-26's layout (run 28) is OPEN on slack, mutants and record only, with 26
-checks passed, DRC among them. The RTL is
-not frozen. Figures below come from run 26 unless a row names another run,
-and each names the run record in `runs/` that made it. The sign-off runs of
-run 26 were made with the configuration of commit `57931b5`, the repeated
-top checks on the copy with joined pads with that of `99a1e8b`, and
-`scripts/ir_em.py` as of `9ac05a9`.
+figure. The partition misses setup by 0.561 ns on 5 endpoints and the
+mutant bar (25 of 30 against 26). Every other check passes, DRC included,
+in the whole run on run 26's layout (run 28). The setup path crosses long
+nets on the kit's only xor2 and xnor2 sizes, which a sizing-only ECO round
+cannot repair.
+
+Run 28 built the top again with the partitions moved clear of the top's
+TopMetal1 power straps (commit `a40244d`). Run 29 added a third ECO round
+on that layout (commit `b4ee47b`), which routes the second round's
+violating net again on wider guides and buffers one register's clock pin,
+and guarded the partition's assertions so that they are checked only after
+a reset (commit `7241bb6`, same partition netlist byte for byte). The
+top's sign-off of run 29 (every check but drc, bench, coverage, mutants,
+faults and record) passes routing, antenna, clocks, slack, ir and gatesim
+(22 of 22 runs), and stays open on lvs, which waits for a partition that passes
+its whole run. The top's drc has not been run. The RTL is frozen at
+commit `7241bb6` (see RTL freeze below).
+
+Figures below come from run 26 unless a row names another run, and each
+names the run record in `runs/` that made it. Run 29's sign-off and own
+checks were made with the files of commit `b4ee47b` and the merged RTL
+guard of `7241bb6`. The sign-off runs of run 26 were made with the
+configuration of commit `57931b5`.
 
 The table compares the specification's targets with the measured figures.
 
@@ -66,35 +65,48 @@ The table compares the specification's targets with the measured figures.
 | Solve latency, four carriers | 16,384 cycles | 11,495 cycles (12,743 at six users) | bench on `8443b10`, `scripts/solve_cycles_6.py` |
 | Window solved and equalized | 98,304 cycles | 61,287 cycles | bench on `8443b10` |
 | Partition utilization | 52% | 52.4% at floorplan, 64.55% after the ECO rounds | 04, 26 (`scripts/clock_metrics.py`) |
-| Clock insertion and skew | | partition 2.538 ns slow, 1.089 ns fast, skew 0.402 / 0.173 ns; top core clock 5.256 ns slow, skew 1.117 / 0.571 ns (missed, bar 0.3 ns); top `clk_axi` skew 0.047 / 0.050 ns | 26 (`scripts/clock_metrics.py`) |
+| Clock insertion and skew | | partition 2.538 ns slow, 1.089 ns fast, skew 0.402 / 0.173 ns; top core clock 5.302 ns slow, skew 1.520 / 0.764 ns (missed, bar 0.3 ns; 1.117 / 0.571 ns in run 26, the latest pin now being the register that the third ECO round buffered); top `clk_axi` skew 0.043 / 0.045 ns | 29 (`scripts/clock_metrics.py`) |
 | Testbench on RTL, coverage, mutants | every run passes; 90% lines and branches; bars 26 of 30 and 14 of 20 | 11 of 11 runs pass; coverage 99.2% / 98.5% (top), 98.5% / 97.6% (partition); top mutants 27 of 30 and 16 of 20; partition 25 of 30 (missed) and 18 of 20 | 16, `tb/README.rst` |
 | Die outline | strip of about 7:1 | 9,349.92 x 1,285.20 um (7.28:1) | 22 |
 | Partition size | about 18,000 cells (limit 54,000) | 51,314 cells | 01 |
 | Top's own size | about 14,000 cells (limit 42,000) | 40,083 cells | solver pipelining, `8443b10` |
-| Detailed route and antennas | no violation | 0 routing and 0 antenna violations at both levels after each ECO round, no partition signal on TopMetal1 | 21, 22, 23, 25, 26 |
+| Detailed route and antennas | no violation | 0 routing and 0 antenna violations at both levels after the last ECO round, no partition signal on TopMetal1; the top's second round left 6 violations in run 28, which its third round removes | 26, 29 |
 | Top global route | no overflow | 0 (19,579 in run 17, 406 in run 20) | 22 |
-| Scan chains within 10% of their mean | every chain | every chain of both final netlists shifts; partition 2,240 to 2,241; the top's own 1,313 against a mean of 2,055 (missed; no chain count meets it) | 26 (`scripts/scan_shift.py`) |
-| Control outputs known after reset | none unknown | 8 `scan_out` bits unknown after reset on the final netlists (missed) | 26 (`scripts/four_state.py`) |
-| Memory BIST on the netlist | every memory | 18 of 18 pass on the final netlists | 26 (`scripts/mbist_netlist.py`) |
-| Static IR drop per rail at 1.25 x peak power | 2% (24 mV) | sign-off's own figure passes at both levels (top: run 28; run 26 read 1.81%); the two levels together at 1.25 x: VDD 27.2 mV (missed), VSS 1.8 mV | 26 (`scripts/ir_em.py`) |
-| Supply current density at that current | 70% of the LEF's DC limit | at most 40.2% (top VDD), partition at most 34.1% | 26 (`scripts/ir_em.py`) |
-| Top sign-off timing, extracted | met | met in every mode and corner (run 28, layout with 8 open TopMetal1 shorts); run 26: hold -0.815 ns from `scan_in[16]` | 28, 26 |
-| Sign-off in every mode and corner | SIGNOFF PASS at both levels | not reached; see `signoff/pending` | 26 |
+| Scan chains within 10% of their mean | every chain | every chain of both final netlists shifts; partition 2,240 to 2,241; the top's own 1,313 against a mean of 2,055 (missed; no chain count meets it) | 29 (`scripts/scan_shift.py`) |
+| Control outputs known after reset | none unknown | 8 `scan_out` bits unknown after reset on the final netlists (missed) | 29 (`scripts/four_state.py`) |
+| Memory BIST on the netlist | every memory | 18 of 18 pass on the final netlists | 29 (`scripts/mbist_netlist.py`) |
+| Static IR drop per rail at 1.25 x peak power | 2% (24 mV) | the two levels together at 1.25 x: VDD 1.13 mV, VSS 1.14 mV (27.2 mV on VDD in run 26, before the partitions cleared the top's straps); sign-off's own figure passes at both levels | 29 (`scripts/ir_em.py`) |
+| Supply current density at that current | 70% of the LEF's DC limit | at most 49.5% (top VSS), partition at most 34.1% | 29 (`scripts/ir_em.py`) |
+| Top sign-off timing, extracted | met | met in every mode and corner, setup +0.225 ns, hold +0.014 ns (run 29); run 26: hold -0.815 ns from `scan_in[16]` | 29, 26 |
+| Sign-off in every mode and corner | SIGNOFF PASS at both levels | not reached; see `signoff/pending` | 28, 29 |
 
-The partition's whole sign-off run on its first ECO round (run 23, commit
-`843d1ab`) passed every check that it ran, DRC (8,256 s) and LVS among
-them, but slack (-1.134 ns), electrical and mutants. Run 26 ran every check
-but drc, bench, coverage, mutants, faults and record on both levels' second
-ECO rounds. On the partition 23 checks pass, gatesim (22 of 22), LVS and IR
-among them, and only slack stays open (-0.561 ns on 5 endpoints). The top's
-first run found the 244 supply pins of the ECO's hold pads on no net, since
-dont_touch kept global_connect off them. The ECO script now joins them, and
-grid, routing, lvs, power and ir were run again on a copy whose pads were
-joined by the same odb step. The top then passes 19 checks, among them
-structure, crossings, equivalence, rtl, clocks, power, grid and routing.
-Electrical failed only on a pending row under which nothing failed any
-more, now removed. The top stays open on slack, ir, gatesim, lvs, levels
-and goals.
+In the top's sign-off of run 29 every item of 22 of the 23 checks that it
+ran passes: design, size, structure, crossings, placement, equivalence,
+antenna, parasitics, electrical, slack, corners, grid, clocks, exceptions,
+constrained, sdc, macros, routing, gatesim, power, ir and rtl. Routing,
+clocks and gatesim were reported as failed only because their pending rows,
+written before the run, were still in place; the rows are now removed. lvs
+is open on the partition, which counts as not clean inside the top until a
+whole run of its own passes. Sign-off's drop is 0.076% (0.913 mV) and the
+clock_slew figure 65.7 ps. The project's flat timing across both levels reads the
+partition's setup miss (-0.561 ns), a hold miss of -0.062 ns from `rst_n`
+to the first stage of `u_core_sync` in shift mode at the fast corner, which
+sign-off's slack does not report and which was not analysed, and 237
+drivers without parasitics against its bound of 100.
+
+### RTL freeze
+
+The RTL is frozen at commit `7241bb6`. Its last change guards the
+assertions of `fir`, `sym_out` and `stat_accum`, which fired before the
+first reset from random starts and failed the top's gatesim (run 29 record).
+No open item calls for another RTL change: the partition's setup miss is a
+matter of layout, and the surviving mutants change no output of any run
+(Otemanu-EQ Chip Testbench, section 8). At 52% utilization the partition's
+outline is 1,985.28 x 1,254.96 um, with a core of 1,975.68 x 1,247.40 um
+for 944,815 um2 of cells with scan (`flow/outline.py` on the frozen RTL's
+netlist, written to the build's `outline.mk`), and the die is
+9,349.92 x 1,285.20 um (run 22). From here on, an RTL change needs a
+reason from a report, a review or a failing test, given in its commit.
 
 Open items stand in `signoff/pending` with their figures and causes.
 
@@ -141,7 +153,7 @@ Other targets:
 |---|---|
 | `make place` | Both levels through global placement |
 | `make views` | Partition views for the top, from the partition's clock-tree stage |
-| `make eco-carrier`, `make eco-top` | The two ECO rounds on each routed level (flow variants `eco1` and `eco`, `flow/eco.tcl`) |
+| `make eco-carrier`, `make eco-top` | The ECO rounds on each routed level: two on the partition (flow variants `eco1` and `eco`, `flow/eco.tcl`), and on the top a third (`eco1`, `eco2`, then `eco` from `flow/eco_fix.tcl`) |
 | `make spef-carrier`, `make spef-top` | Slow and fast corner SPEFs of each level's final layout (`flow/extract.tcl`) |
 | `make gds` | Both levels to GDS |
 | `make signoff` | Every level to GDS, both sign-off runs and the project's own checks (`flow/signoff.sh`; not yet run to the end in one piece) |
