@@ -148,6 +148,10 @@ testbench runs pass on the RTL from three random starts, all ones and all
 zeros (Verilator), and the bench check passes at both levels. A copy with
 each assertion's condition broken after the reset still fires it.
 
+The RTL is frozen at commit ``7241bb6``, the guard. With it the top's
+gatesim passes, and no open item calls for another RTL change. Later RTL
+changes need a reason from a report, a review or a failing test.
+
 5. Own checks
 =============
 
