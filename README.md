@@ -87,9 +87,9 @@ constrained, sdc, macros, routing, gatesim, power, ir and rtl. Routing,
 clocks and gatesim were reported as failed only because their pending rows,
 written before the run, were still in place; the rows are now removed. lvs
 is open on the partition, which counts as not clean inside the top until a
-whole run of its own passes. Sign-off's drop is 0.076% (0.913 mV) and the
-clock_slew figure 65.7 ps. The project's flat timing across both levels reads the
-partition's setup miss (-0.561 ns), a hold miss of -0.062 ns from `rst_n`
+whole run of its own passes. Sign-off's drop is 0.076% (0.913 mV) and its
+clock_slew figure 65.7 ps. The project's flat timing across both levels
+reads the partition's setup miss (-0.561 ns), a hold miss of -0.062 ns from `rst_n`
 to the first stage of `u_core_sync` in shift mode at the fast corner, which
 sign-off's slack does not report and which was not analysed, and 237
 drivers without parasitics against its bound of 100.
@@ -100,8 +100,9 @@ The RTL is frozen at commit `7241bb6`. Its last change guards the
 assertions of `fir`, `sym_out` and `stat_accum`, which fired before the
 first reset from random starts and failed the top's gatesim (run 29 record).
 No open item calls for another RTL change: the partition's setup miss is a
-matter of layout, and the surviving mutants change no output of any run
-(Otemanu-EQ Chip Testbench, section 8). At 52% utilization the partition's
+matter of layout, and the surviving mutants change no output in the
+testbench's runs, and in further scenarios only outputs that the interface
+leaves open (Otemanu-EQ Chip Testbench, section 8). At 52% utilization the partition's
 outline is 1,985.28 x 1,254.96 um, with a core of 1,975.68 x 1,247.40 um
 for 944,815 um2 of cells with scan (`flow/outline.py` on the frozen RTL's
 netlist, written to the build's `outline.mk`), and the die is
