@@ -145,9 +145,10 @@ commit `843d1ab` with an empty HOME it ended `7 passed, 0 failed` after
 about 16 minutes, while two ECO runs shared this 15-core machine. A clean
 clone of `a7e774b` also ended `7 passed, 0 failed`, in 58 minutes at a
 lower priority beside both levels' routing runs (load average above 30),
-which is no measure of its time alone. A clean clone of `fdbebf9`, whose
-later commits change only the README, ended `7 passed, 0 failed` in about
-20 minutes with no other run on the machine.
+which is no measure of its time alone. A clean clone of `fdbebf9` ended
+`7 passed, 0 failed` in about 20 minutes with no other run on the machine,
+and so did a clean clone of `b4c15d7` (run 29's flow, records and RTL
+freeze), in about 20 minutes.
 Other targets:
 
 | Target | Result |
