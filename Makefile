@@ -28,7 +28,7 @@ SRAM_LEF    := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
 .PHONY: all synth place gds views ci ci-flow ci-signoff ci-early \
         synth-carrier floorplan-carrier place-carrier cts-carrier route-carrier gds-carrier eco-carrier \
         views-carrier final-views-carrier \
-        spef-carrier synth-top floorplan-top drop-points place-top cts-top route-top gds-top eco-top spef-top \
+        spef-carrier synth-top floorplan-top drop-points place-top cts-top route-top gds-top eco-top merge-top spef-top \
         check-floorplan signoff clean-flow
 
 all: place
@@ -79,11 +79,12 @@ gds-carrier: route-carrier
 	$(call carrier_stage,finish,do-finish do-gds)
 
 # The ECO repairs timing and design rules on the routed partition with its
-# extracted parasitics in two rounds. The first (flow variant eco1) may
+# extracted parasitics in rounds. The first (flow variant eco1) may
 # buffer, so the nets that it adds are estimated from placement. The second
-# (flow variant eco, which the top and sign-off read) starts from the first
-# round's routed and extracted layout and only sizes cells and swaps pins,
-# which keeps every net's extracted parasitics.
+# (flow variant eco2) starts from the first round's routed and extracted
+# layout and only sizes cells and swaps pins, which keeps every net's
+# extracted parasitics. A third round (ECO_FIX_TCL of each level, flow
+# variant eco, which the top and sign-off read) mends what the second left.
 define eco_rounds
 	mkdir -p $(4) $(5) && \
 	$(2) run RUN_SCRIPT=$(ROOT)/flow/extract.tcl RUN_LOG_NAME_STEM=eco_extract \
@@ -99,10 +100,14 @@ endef
 CARRIER_ECO      := $(CARRIER_WORK)/results/ihp-sg13g2/eq_carrier/eco
 CARRIER_ECO_FLOW := $(subst FLOW_VARIANT=base,FLOW_VARIANT=eco,$(CARRIER_FLOW))
 CARRIER_ECO1_FLOW := $(subst FLOW_VARIANT=base,FLOW_VARIANT=eco1,$(CARRIER_FLOW))
+CARRIER_ECO2_FLOW := $(subst FLOW_VARIANT=base,FLOW_VARIANT=eco2,$(CARRIER_FLOW))
 
+# The partition's third round buffers slow drivers on the paths that still
+# miss setup (flow/eco_buffer.tcl).
 eco-carrier: gds-carrier
 	@action=check; if $(CARRIER_STAGE) eco; then :; else \
-	  $(call eco_rounds,$(CARRIER_RESULTS),$(CARRIER_ECO1_FLOW),$(CARRIER_ECO_FLOW),$(CARRIER_ECO)1,$(CARRIER_ECO)) && \
+	  $(call eco_rounds,$(CARRIER_RESULTS),$(CARRIER_ECO1_FLOW),$(CARRIER_ECO2_FLOW),$(CARRIER_ECO)1,$(CARRIER_ECO)2) && \
+	  $(call eco_fix,$(CARRIER_ECO)2,$(CARRIER_ECO_FLOW),$(CARRIER_ECO),eco_buffer.tcl) && \
 	  action=record && $(CARRIER_STAGE) eco; fi
 
 # Parasitics of each level's final layout, one SPEF for the slow and one for
@@ -186,18 +191,24 @@ TOP_ECO2_FLOW := $(subst FLOW_VARIANT=base,FLOW_VARIANT=eco2,$(TOP_FLOW))
 eco-top: gds-top
 	@action=check; if $(TOP_STAGE) eco; then :; else \
 	  $(call eco_rounds,$(TOP_RESULTS),$(TOP_ECO1_FLOW),$(TOP_ECO2_FLOW),$(TOP_ECO)1,$(TOP_ECO)2) && \
-	  $(call eco_fix,$(TOP_ECO)2,$(TOP_ECO_FLOW),$(TOP_ECO)) && \
+	  $(call eco_fix,$(TOP_ECO)2,$(TOP_ECO_FLOW),$(TOP_ECO),eco_fix.tcl) && \
 	  action=record && $(TOP_STAGE) eco; fi
 
 define eco_fix
 	mkdir -p $(3) && \
 	$(2) run RUN_SCRIPT=$(ROOT)/flow/extract.tcl RUN_LOG_NAME_STEM=eco_extract \
 	  EXTRACT_ODB=$(1)/6_final.odb EXTRACT_NAME=eco_before && \
-	$(2) run RUN_SCRIPT=$(ROOT)/flow/eco_fix.tcl RUN_LOG_NAME_STEM=eco_fix ECO_SOURCE=$(1) && \
+	$(2) run RUN_SCRIPT=$(ROOT)/flow/$(4) RUN_LOG_NAME_STEM=eco_fix ECO_SOURCE=$(1) && \
 	$(2) do-6_report do-gds
 endef
 
-spef-top: eco-top
+# The top's final GDS holds the partition's, so it is merged again when the
+# partition's final GDS changes, without its layout stages (flow/stage.py).
+merge-top: eco-top
+	@action=check; if $(TOP_STAGE) merge; then :; else \
+	  $(TOP_ECO_FLOW) do-gds && action=record && $(TOP_STAGE) merge; fi
+
+spef-top: merge-top
 	$(TOP_ECO_FLOW) run RUN_SCRIPT=$(ROOT)/flow/extract.tcl RUN_LOG_NAME_STEM=final_extract \
 	  EXTRACT_ODB=$(TOP_ECO)/6_final.odb EXTRACT_NAME=6_final > /dev/null
 

@@ -22,7 +22,7 @@ import sys
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 VARIABLES = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "scripts", "variables.yaml")
 
-STAGES = ["synth", "floorplan", "place", "cts", "route", "finish", "eco"]
+STAGES = ["synth", "floorplan", "place", "cts", "route", "finish", "eco", "merge"]
 
 # result of the stage before, as the next stage reads it
 UPSTREAM = {
@@ -33,6 +33,7 @@ UPSTREAM = {
     "route":     ["4_cts.odb"],
     "finish":    ["5_route.odb"],
     "eco":       ["6_final.odb"],
+    "merge":     ["../eco/6_final.odb"],
 }
 
 # what each stage leaves, to tell a missing result from a kept one
@@ -44,6 +45,7 @@ RESULT = {
     "route":     "5_route.odb",
     "finish":    "6_final.gds",
     "eco":       "../eco/6_final.gds",
+    "merge":     "../eco/6_final.gds",
 }
 
 # the flow's own stage names in its variable list
@@ -55,6 +57,7 @@ FLOW_STAGE = {
     "route":     {"grt", "route"},
     "finish":    {"final"},
     "eco":       {"final"},
+    "merge":     {"final"},
 }
 
 # project settings that the flow doesn't know
@@ -63,6 +66,9 @@ OWN_SETTINGS = {
     "ECO_TCL":         {"eco"},
     "ECO_FIX_TCL":     {"eco"},
     "ECO_CLOCK_SLEW":  {"eco"},
+    "ECO_BUFFER_SLACK": {"eco"},
+    "ECO_BUFFER_SLEW":  {"eco"},
+    "ECO_BUFFER_CELL":  {"eco"},
     "ECO_HOLD_SKIP_CLOCKS": {"eco"},
     "ECO_BUFFER_INPUTS":    {"eco"},
     "ECO_SIZING_ONLY":      {"eco"},
@@ -169,15 +175,18 @@ def inputs(config, work, stage):
             if not any(re.fullmatch(pattern, name) for pattern in left_out):
                 items["file rtl/" + name] = digest(os.path.join(ROOT, "rtl", name))
 
-    # Views of the partition, and the outline that follows the netlist.
+    # Views of the partition, and the outline that follows the netlist. The
+    # top's layout stages read the views of the partition's clock-tree
+    # stage. Only the merge of the top's final GDS reads the partition's
+    # final GDS, so a partition ECO reruns that merge and no layout stage.
     carrier = os.environ.get("CARRIER_RESULTS")
     if carrier and stage in ("synth", "floorplan", "place", "cts", "route", "finish"):
         for name in ("eq_carrier.lef", "eq_carrier_slow.lib", "eq_carrier_fast.lib", "eq_carrier_typ.lib"):
             path = os.path.join(carrier, name)
             items["view " + name] = digest(path) if os.path.isfile(path) else "missing"
-        if stage == "finish":
-            path = os.path.join(carrier, "..", "eco", "6_final.gds")
-            items["view 6_final.gds"] = digest(path) if os.path.isfile(path) else "missing"
+    if carrier and stage == "merge":
+        path = os.path.join(carrier, "..", "eco", "6_final.gds")
+        items["view 6_final.gds"] = digest(path) if os.path.isfile(path) else "missing"
     if stage == "floorplan":
         path = os.path.join(work, "outline.mk")
         items["outline"] = digest(path) if os.path.isfile(path) else "missing"

@@ -115,9 +115,19 @@ include $(FLOW_SCRIPTS)/backend.mk
 # ECO on the routed partition
 # ------------------------------------------------------------------------------
 
-# Timing and design-rule repair with the routed layout's own parasitics,
+# Timing and design-rule repair with the routed layout's own parasitics in
+# two rounds (flow variants eco1 and eco2), and a third round that buffers
+# slow drivers on the paths that still miss setup (flow/eco_buffer.tcl),
 # written as the flow variant "eco" (make eco-carrier).
 export ECO_TCL = $(FLOW_SCRIPTS)/eco.tcl
+export ECO_FIX_TCL = $(FLOW_SCRIPTS)/eco_buffer.tcl
+
+# Run 28's misses run through drivers at 0.69 to 1.82 ns of output slew;
+# the paths within 0.15 ns of a miss are taken, so that the next worst
+# paths are not left just short.
+export ECO_BUFFER_SLACK = 0.15
+export ECO_BUFFER_SLEW  = 0.5
+export ECO_BUFFER_CELL  = sg13g2_buf_8
 
 # ------------------------------------------------------------------------------
 # Timing repair and reports
