@@ -302,6 +302,15 @@ produce the figure.
      - 0
      - 0
      - -
+   * - 30
+     - ``eq_carrier``
+     - third ECO round (buffers) on run 26 and whole sign-off
+     - +0.141
+     - 0.000
+     - +0.060
+     - 0
+     - 0
+     - -
 
 2. Records
 ==========
@@ -330,7 +339,11 @@ hold pads (26), and a trial of the top's grid with interleaved partition
 straps (27), and the top with channel-preserving shifts and the partition's
 whole sign-off run on run 26's layout (28), and a third ECO round on the
 top that routes the second round's violations again and buffers one clock
-pin, with the assertion guard that lets the top's gatesim pass (29). Runs 23, 25, 26 and 29 give sign-off's slack (setup at the slow corner, hold
+pin, with the assertion guard that lets the top's gatesim pass (29), and a
+third ECO round on the partition that buffers slow drivers on its failing
+paths, with the partition's whole sign-off run and the top's on the merged
+GDS (30). ``runs/signoff.csv`` holds the main figures of the partition's
+whole run of run 30, as ``signoff run --record`` wrote them. Runs 23, 25, 26, 29 and 30 give sign-off's slack (setup at the slow corner, hold
 at the worst corner). From run
 12 on, WNS, TNS and hold of a run that reached the clock tree are those after
 the tree's repair, and the overflow is the global route's total.

@@ -22,7 +22,7 @@ despreads each user's DRC, ACK and traffic symbols.
 9,350 x 1,285 um: the four `eq_carrier` partitions (light blue, R0, R0, MY,
 MY), the middle region with the solver's logic and its two SRAMs, the west
 and east end regions, and the port buffers in the edge strips. The routed
-partition after its ECO rounds (run 26) is in
+partition after its three ECO rounds (run 30) is in
 `doc/images/eq_carrier_route.png`. Both are drawn by `flow/picture.py`.*
 
 ## Status
@@ -30,29 +30,34 @@ partition after its ECO rounds (run 26) is in
 The design is **not signed off**. Both levels were rebuilt from an empty
 build folder in run 26 (flow of commits `de9f67d` to `99a1e8b`, RTL of
 `6880dfd`), which reproduced the partition of runs 21 and 23 figure for
-figure. The partition misses setup by 0.561 ns on 5 endpoints and the
-mutant bar (25 of 30 against 26). Every other check passes, DRC included,
-in the whole run on run 26's layout (run 28). The setup path crosses long
-nets on the kit's only xor2 and xnor2 sizes, which a sizing-only ECO round
-cannot repair.
+figure. Run 28 built the top again with the partitions moved clear of the
+top's TopMetal1 power straps (commit `a40244d`), and run 29 added a third
+ECO round on the top (commit `b4ee47b`) and guarded the partition's
+assertions (commit `7241bb6`, same partition netlist byte for byte). The
+RTL is frozen at commit `7241bb6` (see RTL freeze below).
 
-Run 28 built the top again with the partitions moved clear of the top's
-TopMetal1 power straps (commit `a40244d`). Run 29 added a third ECO round
-on that layout (commit `b4ee47b`), which routes the second round's
-violating net again on wider guides and buffers one register's clock pin,
-and guarded the partition's assertions so that they are checked only after
-a reset (commit `7241bb6`, same partition netlist byte for byte). The
-top's sign-off of run 29 (every check but drc, bench, coverage, mutants,
-faults and record) passes routing, antenna, clocks, slack, ir and gatesim
-(22 of 22 runs), and stays open on lvs, which waits for a partition that passes
-its whole run. The top's drc has not been run. The RTL is frozen at
-commit `7241bb6` (see RTL freeze below).
+Run 30 added a third ECO round on the partition (commit `5e036af`), which
+puts a buffer after each slow driver on the paths that missed setup, and
+merged the new partition into the top's GDS without running any top layout
+stage again. The partition's whole sign-off run on that layout (run 30,
+recorded in `runs/signoff.csv`) is OPEN on the mutant bar alone (25 of 30
+against 26): 27 checks pass, slack (+0.141 ns setup, +0.060 ns hold), drc
+and lvs among them, and six have nothing to judge there.
+
+The top's sign-off of run 30, on run 29's layout with the new partition
+(every check but drc and record), passes 27 checks, slack (+0.225 ns
+setup, +0.014 ns hold), routing, antenna, clocks, ir, gatesim (22 of 22),
+bench, coverage, mutants and goals among them, and stays open on lvs and
+levels, which wait for a partition that passes its whole run. The top's
+drc has not been run.
 
 Figures below come from run 26 unless a row names another run, and each
-names the run record in `runs/` that made it. Run 29's sign-off and own
-checks were made with the files of commit `b4ee47b` and the merged RTL
-guard of `7241bb6`. The sign-off runs of run 26 were made with the
-configuration of commit `57931b5`.
+names the run record in `runs/` that made it. Run 30's sign-off and own
+checks were made with the files of commit `5e036af`, with the pending rows
+of the partition's slack and record and of the top's goals already
+removed; run 29's with those of
+commit `b4ee47b` and the merged RTL guard of `7241bb6`. The sign-off runs of
+run 26 were made with the configuration of commit `57931b5`.
 
 The table compares the specification's targets with the measured figures.
 
@@ -60,47 +65,50 @@ The table compares the specification's targets with the measured figures.
 |---|---|---|---|
 | Core clock, setup at placement (slow corner, OCV, uncertainty) | WNS no worse than -0.42 ns | partition -0.006 ns; top 0.000 ns on its own paths and at the partition pins, apart from `scan_en` into the partitions (-6.0 ns against the flow's bound only; sign-off holds it at 0) | 12, 17 |
 | Core clock after the clock tree | met | partition -0.112 / +0.050 ns; top setup -0.146 ns, hold -2.92 ns on `clk_axi` registers, read with both corners in one session (met with the fast corner alone in run 20) | 21, 22 |
-| Partition sign-off timing, extracted (slow setup, fast hold) | met | setup -0.561 ns on 5 endpoints, hold met, after the second ECO round; -1.134 ns on 46 endpoints after the first | 23, 26 |
-| Partition sign-off, whole run | SIGNOFF PASS | run 28, on run 26's layout: OPEN on slack (-0.561 ns), mutants (25 of 30) and record, 26 checks passed, drc among them; run 23, first ECO round: OPEN on slack, electrical and mutants | 28, 23 |
+| Partition sign-off timing, extracted (slow setup, fast hold) | met | setup +0.141 ns, hold +0.060 ns after the third ECO round; -0.561 ns on 5 endpoints after the second, -1.134 ns on 46 endpoints after the first | 30, 26, 23 |
+| Partition sign-off, whole run | SIGNOFF PASS | run 30: OPEN on mutants alone (25 of 30), 27 checks passed, slack, drc and lvs among them, figures recorded; run 28, on run 26's layout: OPEN on slack (-0.561 ns), mutants and record | 30, 28 |
 | Solve latency, four carriers | 16,384 cycles | 11,495 cycles (12,743 at six users) | bench on `8443b10`, `scripts/solve_cycles_6.py` |
 | Window solved and equalized | 98,304 cycles | 61,287 cycles | bench on `8443b10` |
-| Partition utilization | 52% | 52.4% at floorplan, 64.55% after the ECO rounds | 04, 26 (`scripts/clock_metrics.py`) |
-| Clock insertion and skew | | partition 2.538 ns slow, 1.089 ns fast, skew 0.402 / 0.173 ns; top core clock 5.302 ns slow, skew 1.520 / 0.764 ns (missed, bar 0.3 ns; 1.117 / 0.571 ns in run 26, the latest pin now being the register that the third ECO round buffered); top `clk_axi` skew 0.043 / 0.045 ns | 29 (`scripts/clock_metrics.py`) |
-| Testbench on RTL, coverage, mutants | every run passes; 90% lines and branches; bars 26 of 30 and 14 of 20 | 11 of 11 runs pass; coverage 99.2% / 98.5% (top), 98.5% / 97.6% (partition); top mutants 27 of 30 and 16 of 20; partition 25 of 30 (missed) and 18 of 20 | 16, `tb/README.rst` |
+| Partition utilization | 52% | 52.4% at floorplan, 64.69% after the three ECO rounds (64.55% after two) | 04, 30 (`scripts/clock_metrics.py`) |
+| Clock insertion and skew | | partition 2.539 ns slow, 1.090 ns fast, skew 0.403 / 0.173 ns; top core clock 5.303 ns slow, skew 1.520 / 0.764 ns (missed, bar 0.3 ns; 1.117 / 0.571 ns in run 26, the latest pin now being the register that the top's third ECO round buffered); top `clk_axi` skew 0.043 ns slow | 30 (`scripts/clock_metrics.py`) |
+| Testbench on RTL, coverage, mutants | every run passes; 90% lines and branches; bars 26 of 30 and 14 of 20 | 11 of 11 runs pass; coverage 99.2% / 98.5% (top), 98.5% / 97.6% (partition); top mutants 27 of 30 and 17 of 20 (run 30); partition 25 of 30 (missed) and 18 of 20 | 16, 30, Otemanu-EQ Chip Testbench |
 | Die outline | strip of about 7:1 | 9,349.92 x 1,285.20 um (7.28:1) | 22 |
 | Partition size | about 18,000 cells (limit 54,000) | 51,314 cells | 01 |
 | Top's own size | about 14,000 cells (limit 42,000) | 40,083 cells | solver pipelining, `8443b10` |
 | Detailed route and antennas | no violation | 0 routing and 0 antenna violations at both levels after the last ECO round, no partition signal on TopMetal1; the top's second round left 6 violations in run 28, which its third round removes | 26, 29 |
 | Top global route | no overflow | 0 (19,579 in run 17, 406 in run 20) | 22 |
-| Scan chains within 10% of their mean | every chain | every chain of both final netlists shifts; partition 2,240 to 2,241; the top's own 1,313 against a mean of 2,055 (missed; no chain count meets it) | 29 (`scripts/scan_shift.py`) |
-| Control outputs known after reset | none unknown | 8 `scan_out` bits unknown after reset on the final netlists (missed) | 29 (`scripts/four_state.py`) |
-| Memory BIST on the netlist | every memory | 18 of 18 pass on the final netlists | 29 (`scripts/mbist_netlist.py`) |
-| Static IR drop per rail at 1.25 x peak power | 2% (24 mV) | the two levels together at 1.25 x: VDD 1.13 mV, VSS 1.14 mV (27.2 mV on VDD in run 26, before the partitions cleared the top's straps); sign-off's own figure passes at both levels | 29 (`scripts/ir_em.py`) |
-| Supply current density at that current | 70% of the LEF's DC limit | at most 49.5% (top VSS), partition at most 34.1% | 29 (`scripts/ir_em.py`) |
-| Top sign-off timing, extracted | met | met in every mode and corner, setup +0.225 ns, hold +0.014 ns (run 29); run 26: hold -0.815 ns from `scan_in[16]` | 29, 26 |
-| Sign-off in every mode and corner | SIGNOFF PASS at both levels | not reached; see `signoff/pending` | 28, 29 |
+| Scan chains within 10% of their mean | every chain | every chain of both final netlists shifts; partition 2,240 to 2,241; the top's own 1,313 against a mean of 2,055 (missed; no chain count meets it) | 30 (`scripts/scan_shift.py`) |
+| Control outputs known after reset | none unknown | 8 `scan_out` bits unknown after reset on the final netlists (missed) | 30 (`scripts/four_state.py`) |
+| Memory BIST on the netlist | every memory | 18 of 18 pass on the final netlists | 30 (`scripts/mbist_netlist.py`) |
+| Static IR drop per rail at 1.25 x peak power | 2% (24 mV) | the two levels together at 1.25 x: VDD 1.33 mV, VSS 1.14 mV (27.2 mV on VDD in run 26, before the partitions cleared the top's straps); sign-off's own figure passes at both levels (partition 0.065%, top 0.076%) | 30 (`scripts/ir_em.py`) |
+| Supply current density at that current | 70% of the LEF's DC limit | at most 49.5% (top VSS), partition at most 34.1% | 30 (`scripts/ir_em.py`) |
+| Top sign-off timing, extracted | met | met in every mode and corner, setup +0.225 ns, hold +0.014 ns (runs 29 and 30); run 26: hold -0.815 ns from `scan_in[16]` | 30, 29, 26 |
+| Flat timing across both levels (slow setup, fast hold, both modes) | met | setup +0.141 ns, hold +0.004 ns in functional mode; -0.061 ns in shift mode from `rst_n` to `u_core_sync.stage1_n` (missed); `smp*` and `sym*_ready` hold +0.226 ns; recovery and removal met; 237 drivers without parasitics (missed, bound 100) | 30 (`scripts/flat_timing.py`) |
+| Solve and window goals at the top's sign-off | 16,384 and 98,304 cycles | 11,495 and 61,287 cycles, goals pass | 30 |
+| Sign-off in every mode and corner | SIGNOFF PASS at both levels | not reached; see `signoff/pending` | 30 |
 
-In the top's sign-off of run 29 every item of 22 of the 23 checks that it
-ran passes: design, size, structure, crossings, placement, equivalence,
-antenna, parasitics, electrical, slack, corners, grid, clocks, exceptions,
-constrained, sdc, macros, routing, gatesim, power, ir and rtl. Routing,
-clocks and gatesim were reported as failed only because their pending rows,
-written before the run, were still in place; the rows are now removed. lvs
-is open on the partition, which counts as not clean inside the top until a
-whole run of its own passes. Sign-off's drop is 0.076% (0.913 mV) and its
-clock_slew figure 65.7 ps. The project's flat timing across both levels
-reads the partition's setup miss (-0.561 ns), a hold miss of -0.062 ns from `rst_n`
-to the first stage of `u_core_sync` in shift mode at the fast corner, which
-sign-off's slack does not report and which was not analysed, and 237
-drivers without parasitics against its bound of 100.
+In the top's sign-off of run 30 every item of 27 checks passes: lock,
+design, bench, coverage, mutants, gatesim, size, equivalence, rtl,
+structure, crossings, placement, macros, grid, routing, antenna, power, ir,
+corners, parasitics, slack, clocks, electrical, sdc, constrained,
+exceptions and goals. lvs and levels are open on the partition alone,
+which counts as not clean inside the top until a whole run of its own
+passes. Sign-off's drop is 0.076% (0.913 mV) and its clock_slew figure
+65.7 ps. The project's flat timing across both levels meets setup
+(+0.141 ns) and functional hold, and misses hold by 0.061 ns in shift mode
+at the fast corner from `rst_n` to the first stage of `u_core_sync`, the
+core reset's synchronizer input, which sign-off's slack does not report;
+it also finds 237 drivers without parasitics against its bound of 100
+(run 30 record, section 5).
 
 ### RTL freeze
 
 The RTL is frozen at commit `7241bb6`. Its last change guards the
 assertions of `fir`, `sym_out` and `stat_accum`, which fired before the
 first reset from random starts and failed the top's gatesim (run 29 record).
-No open item calls for another RTL change: the partition's setup miss is a
-matter of layout, and the surviving mutants change no output in the
+No open item calls for another RTL change: the partition's setup miss was
+a matter of layout (closed by its third ECO round in run 30), and the
+surviving mutants change no output in the
 testbench's runs, and in further scenarios only outputs that the interface
 leaves open (Otemanu-EQ Chip Testbench, section 8). At 52% utilization the partition's
 outline is 1,985.28 x 1,254.96 um, with a core of 1,975.68 x 1,247.40 um
@@ -148,14 +156,17 @@ lower priority beside both levels' routing runs (load average above 30),
 which is no measure of its time alone. A clean clone of `fdbebf9` ended
 `7 passed, 0 failed` in about 20 minutes with no other run on the machine,
 and so did a clean clone of `b4c15d7` (run 29's flow, records and RTL
-freeze), in about 20 minutes.
+freeze), in about 20 minutes. A clean clone of `5e036af` (run 30's flow)
+ended `7 passed, 0 failed` in 21 minutes beside the partition's sign-off
+run on the other cores.
 Other targets:
 
 | Target | Result |
 |---|---|
 | `make place` | Both levels through global placement |
 | `make views` | Partition views for the top, from the partition's clock-tree stage |
-| `make eco-carrier`, `make eco-top` | The ECO rounds on each routed level: two on the partition (flow variants `eco1` and `eco`, `flow/eco.tcl`), and on the top a third (`eco1`, `eco2`, then `eco` from `flow/eco_fix.tcl`) |
+| `make eco-carrier`, `make eco-top` | The three ECO rounds on each routed level (flow variants `eco1` and `eco2` from `flow/eco.tcl`, then `eco`): the partition's third buffers slow drivers on failing paths (`flow/eco_buffer.tcl`), the top's routes violating nets again and buffers slow clock pins (`flow/eco_fix.tcl`) |
+| `make merge-top` | The top's final GDS merged again when the partition's final GDS changes, with no top layout stage run again |
 | `make spef-carrier`, `make spef-top` | Slow and fast corner SPEFs of each level's final layout (`flow/extract.tcl`) |
 | `make gds` | Both levels to GDS |
 | `make signoff` | Every level to GDS, both sign-off runs and the project's own checks (`flow/signoff.sh`; not yet run to the end in one piece) |
