@@ -206,6 +206,16 @@ not change. ir_em read the partition's whole run and the top's run above.
      - fail
      - setup +0.141 ns (-0.561 ns in run 29); hold +0.004 ns in functional mode; -0.061 ns in shift mode at the fast corner from ``rst_n`` to ``u_core_sync.stage1_n``; 237 drivers without parasitics (bound 100); hold at ``smp*`` and ``sym*_ready`` +0.226 ns; recovery and removal met
 
+The 237 drivers without parasitics (216 inside the partitions, 21 at the
+top) drive the nets that carry the flow's antenna diodes. The diodes
+(``sg13g2_antennanp``, 364 in the partition's DEF and 211 in the top's)
+are physical cells: the flow's ``6_final.v`` leaves them out, while the
+extracted SPEF names them among the net's pins, and the timer leaves
+those nets unannotated, so flat timing reads them without their wires. This was
+read from one such net (``net18117``, from ``fanout18119`` to the reset
+NAND ``_69657_`` and seven diodes) and the cell counts; the script was not
+changed.
+
 The partition's own VDD drop rose from 0.735 mV (run 29) to 0.974 mV, so
 the two levels' VDD figure rose from 1.127 to 1.327 mV; the cause, whether
 the round's 139 new cells or the partition's new power figure from its

@@ -98,8 +98,9 @@ passes. Sign-off's drop is 0.076% (0.913 mV) and its clock_slew figure
 (+0.141 ns) and functional hold, and misses hold by 0.061 ns in shift mode
 at the fast corner from `rst_n` to the first stage of `u_core_sync`, the
 core reset's synchronizer input, which sign-off's slack does not report;
-it also finds 237 drivers without parasitics against its bound of 100
-(run 30 record, section 5).
+it also finds 237 drivers without parasitics against its bound of 100,
+the nets of the flow's antenna diodes, which its Verilog netlists leave
+out (run 30 record, section 5).
 
 ### RTL freeze
 
