@@ -204,7 +204,7 @@ not change. ir_em read the partition's whole run and the top's run above.
      - partition utilization 64.69% against 62% (64.55% before the round); top core skew 1.520 ns slow and 0.764 ns fast, as in run 29; partition skew 0.403 / 0.173 ns, insertion 2.539 / 1.090 ns
    * - flat_timing
      - fail
-     - setup +0.141 ns (-0.561 ns in run 29); hold +0.004 ns in functional mode; -0.061 ns in shift mode at the fast corner from ``rst_n`` to ``u_core_sync.stage1_n``; 237 drivers without parasitics (bound 100); hold at ``smp*`` and ``sym*_ready`` +0.226 ns; recovery and removal met
+     - setup +0.141 ns (-0.561 ns in run 29); hold +0.004 ns in functional mode; -0.061 ns in shift mode at the fast corner from ``rst_n`` to ``u_core_sync.stage1_n``; 237 drivers without parasitics (bound 100); hold at ``smp*`` and ``sym*_ready`` +0.226 ns; recovery and removal met. Run again with the antenna diodes made (below): setup +0.141 ns, functional hold +0.005 ns, shift hold -0.060 ns, 4 drivers without parasitics (the address inputs ``axi_araddr[1:0]`` and ``axi_awaddr[1:0]``)
 
 The 237 drivers without parasitics (216 inside the partitions, 21 at the
 top) drive the nets that carry the flow's antenna diodes. The diodes
@@ -213,8 +213,17 @@ are physical cells: the flow's ``6_final.v`` leaves them out, while the
 extracted SPEF names them among the net's pins, and the timer leaves
 those nets unannotated, so flat timing reads them without their wires. This was
 read from one such net (``net18117``, from ``fanout18119`` to the reset
-NAND ``_69657_`` and seven diodes) and the cell counts; the script was not
-changed.
+NAND ``_69657_`` and seven diodes) and the cell counts. The script now makes
+each diode in its sessions from the level's DEF, on the net of another pin
+that the DEF names on it, before it reads the SPEF files; a DEF diode whose
+reference pin is not in the netlists stops the session, which its
+self-test sees (four bad inputs, each seen to fail). Run again
+(``build/own_r30b``), flat timing linked 1,667 more cells (211 diodes in
+the top and 364 in each partition) and found 4 drivers without parasitics.
+Setup in functional mode and every hold figure moved by at most 3 ps, and
+shift mode's setup and recovery figure fell from 5.456 to 5.079 ns at the
+slow corner, since the reset nets, which carry diodes, now have their
+wires. clock_metrics, which shares the sessions, gave the same figures.
 
 The partition's own VDD drop rose from 0.735 mV (run 29) to 0.974 mV, so
 the two levels' VDD figure rose from 1.127 to 1.327 mV; the cause, whether

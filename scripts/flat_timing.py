@@ -6,9 +6,11 @@
 import argparse
 import os
 import re
+import shutil
 import subprocess
 import sys
 import tempfile
+import threading
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
@@ -83,6 +85,70 @@ def design(args):
 
 
 # ------------------------------------------------------------------------------
+# Antenna diodes
+# ------------------------------------------------------------------------------
+
+# The flow's antenna diodes are physical cells: 6_final.v leaves them out,
+# while the extracted SPEF lists them among their nets' pins, and the timer
+# then leaves those nets without parasitics (237 drivers in run 30). Each
+# diode is made again in the session from the level's DEF, on the net of
+# another pin that the DEF names on the same net.
+ANTENNA_CELL = "sg13g2_antennanp"
+ANTENNA_LOCK = threading.Lock()
+ANTENNA_SCRIPTS = {}
+
+
+def def_antennas(def_path):
+    """[(diode, reference pin)] of a DEF, the reference being another instance pin or port on its net."""
+    text = need(def_path, "DEF beside the netlist").read_text()
+    diodes = set(re.findall(rf"^\s*-\s+(\S+)\s+{ANTENNA_CELL}\s", text, re.M))
+    nets = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.M | re.S)
+    if diodes and not nets:
+        raise Failure(f"{def_path} has antenna diodes but no NETS section")
+    found = []
+    for block in re.split(r"^\s*- ", nets.group(1) if nets else "", flags=re.M)[1:]:
+        head = re.split(r"\s\+\s|;", block, maxsplit=1)[0]
+        pins = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)
+        mine = [inst for inst, pin in pins if inst in diodes]
+        if not mine:
+            continue
+        others = [(inst, pin) for inst, pin in pins if inst not in diodes]
+        if not others:
+            raise Failure(f"{def_path}: the net of {mine[0]} joins nothing but diodes")
+        # a plain instance name first, then any instance, then a port
+        others.sort(key=lambda item: (item[0] == "PIN", "\\" in item[0]))
+        inst, pin = others[0]
+        reference = pin if inst == "PIN" else f"{inst}/{pin}"
+        found += [(diode, reference) for diode in mine]
+    if len(found) != len(diodes):
+        raise Failure(f"{def_path}: {len(diodes)} antenna diodes, {len(found)} found on nets")
+    return found
+
+
+def antenna_script(netlists, partitions, output):
+    """A Tcl file that makes every diode of the levels in the session, written once per run."""
+    key = (tuple(str(item) for item in netlists), tuple(partitions), str(output))
+    with ANTENNA_LOCK:
+        if key in ANTENNA_SCRIPTS:
+            return ANTENNA_SCRIPTS[key]
+        levels = [("", Path(netlists[0]).with_name("6_final.def"))]
+        if partitions:
+            levels += [(f"{instance}/", Path(netlists[1]).with_name("6_final.def")) for instance in partitions]
+        lines, count, parsed = [], 0, {}
+        for prefix, def_path in levels:
+            if def_path not in parsed:
+                parsed[def_path] = def_antennas(def_path)
+            for diode, reference in parsed[def_path]:
+                lines.append(f"add_antenna {{{prefix}{diode}}} {{{prefix}{reference}}}")
+                count += 1
+        lines.append(f"result antenna_cells {count}")
+        script = Path(output) / "antennas.tcl"
+        script.write_text("\n".join(lines) + "\n")
+        ANTENNA_SCRIPTS[key] = script
+        return script
+
+
+# ------------------------------------------------------------------------------
 # Sessions
 # ------------------------------------------------------------------------------
 
@@ -121,6 +187,8 @@ def session(args, netlists, spef, sdc_dir, top, partitions, mode, corner, script
     if partitions and mode in FLAT_SDC:
         extra.insert(0, need(FLAT_SDC[mode], "flat exceptions"))
     pairs = [item for pair in spef for item in pair]
+    output.mkdir(parents=True, exist_ok=True)
+    antennas = antenna_script(netlists, partitions, output)
     header = "\n".join([
         f"set ::flat(liberty)    {tcl_list(liberty)}",
         f"set ::flat(netlists)   {tcl_list(netlists)}",
@@ -131,6 +199,7 @@ def session(args, netlists, spef, sdc_dir, top, partitions, mode, corner, script
         f"set ::flat(partitions) {tcl_list(partitions)}",
         f"set ::flat(ports)      {{{HOLD_PORTS}}}",
         f"set ::flat(report)     {{{output / name}}}",
+        f"set ::flat(antennas)   {{{antennas}}}",
         f"source {script}",
         ""])
     text = run_tool(["sta", "-no_init", "-no_splash", "-exit"], header, output / f"{name}.log", args.timeout)
@@ -247,7 +316,7 @@ def main():
 # ------------------------------------------------------------------------------
 
 def self_test(args):
-    """Three bad inputs at the partition level, each of which must fail."""
+    """Four bad inputs at the partition level, each of which must fail."""
     output = Path(args.output) / "self_test"
     output.mkdir(parents=True, exist_ok=True)
     partition = Path(args.partition)
@@ -268,6 +337,25 @@ def self_test(args):
         if (partition / name).is_file():
             link.symlink_to(partition / name)
 
+    # A DEF whose extra diode sits on a net with a pin that the netlist lacks.
+    bad_def = output / "bad_def"
+    bad_def.mkdir(exist_ok=True)
+    # The netlist is copied with its date, because the session finds the DEF
+    # beside the netlist's real path, and the SPEF must not be older.
+    for name in ("6_final.v", "6_final_fast.spef"):
+        link = bad_def / name
+        if link.is_symlink() or link.exists():
+            link.unlink()
+    shutil.copy2(need(partition / "6_final.v", "partition netlist"), bad_def / "6_final.v")
+    if (partition / "6_final_fast.spef").is_file():
+        (bad_def / "6_final_fast.spef").symlink_to((partition / "6_final_fast.spef").resolve())
+    text = need(partition / "6_final.def", "partition DEF").read_text()
+    text = re.sub(r"^(COMPONENTS \d+ ;\n)", rf"\1    - ANTENNA_SELF_TEST {ANTENNA_CELL} + PLACED ( 0 0 ) N ;\n",
+                  text, count=1, flags=re.M)
+    text = re.sub(r"^(NETS \d+ ;\n)", r"\1    - self_test_net ( ANTENNA_SELF_TEST A ) ( no_such_cell A ) + USE SIGNAL ;\n",
+                  text, count=1, flags=re.M)
+    (bad_def / "6_final.def").write_text(text)
+
     stale = output / "stale_fast.spef"
     stale.write_text("*SPEF \"IEEE 1481-1998\"\n")
     os.utime(stale, (0, 0))
@@ -280,6 +368,9 @@ def self_test(args):
         ("a SPEF older than the netlist", 2, "older than",
          common + ["--partition", str(partition), "--output", str(output / "stale"),
                    "--partition-fast-spef", str(stale)]),
+        ("a DEF diode on a pin that the netlist lacks", 2, "no pin no_such_cell/A",
+         [item for item in common if item != netlist and item != "--partition-netlist"]
+         + ["--partition", str(bad_def), "--output", str(output / "bad_def_run")]),
     ]
     passed = True
     for label, expected, symptom, command in cases:

@@ -31,6 +31,19 @@ foreach instance $::flat(partitions) {
   }
   result leaf_cells_$instance [llength [get_cells -quiet $instance/*]]
 }
+
+# Antenna diodes, which the flow's netlists leave out and the SPEF lists
+# (flat_timing.py writes ::flat(antennas) from each level's DEF).
+proc add_antenna {name reference} {
+  set pin [sta::find_pin $reference]
+  if {$pin eq "" || $pin eq "NULL"} { error "antenna $name: no pin $reference in the netlists" }
+  set net [get_nets -quiet -of_objects $pin]
+  if {[llength $net] != 1} { error "antenna $name: pin $reference is on no net" }
+  if {[make_instance $name sg13g2_antennanp] eq "" } { error "antenna $name: not made" }
+  connect_pin [lindex $net 0] $name/A
+}
+if {![info exists ::flat(antennas)]} { error "no antenna script was given" }
+source $::flat(antennas)
 result leaf_cells [llength [sta::network_leaf_instances]]
 
 # ------------------------------------------------------------------------------

@@ -83,7 +83,7 @@ The table compares the specification's targets with the measured figures.
 | Static IR drop per rail at 1.25 x peak power | 2% (24 mV) | the two levels together at 1.25 x: VDD 1.33 mV, VSS 1.14 mV (27.2 mV on VDD in run 26, before the partitions cleared the top's straps); sign-off's own figure passes at both levels (partition 0.065%, top 0.076%) | 30 (`scripts/ir_em.py`) |
 | Supply current density at that current | 70% of the LEF's DC limit | at most 49.5% (top VSS), partition at most 34.1% | 30 (`scripts/ir_em.py`) |
 | Top sign-off timing, extracted | met | met in every mode and corner, setup +0.225 ns, hold +0.014 ns (runs 29 and 30); run 26: hold -0.815 ns from `scan_in[16]` | 30, 29, 26 |
-| Flat timing across both levels (slow setup, fast hold, both modes) | met | setup +0.141 ns, hold +0.004 ns in functional mode; -0.061 ns in shift mode from `rst_n` to `u_core_sync.stage1_n` (missed); `smp*` and `sym*_ready` hold +0.226 ns; recovery and removal met; 237 drivers without parasitics (missed, bound 100) | 30 (`scripts/flat_timing.py`) |
+| Flat timing across both levels (slow setup, fast hold, both modes) | met | setup +0.141 ns, hold +0.005 ns in functional mode; -0.060 ns in shift mode from `rst_n` to `u_core_sync.stage1_n` (missed); `smp*` and `sym*_ready` hold +0.226 ns; recovery and removal met; 4 drivers without parasitics (bound 100; 237 before the script made the antenna diodes) | 30 (`scripts/flat_timing.py`) |
 | Solve and window goals at the top's sign-off | 16,384 and 98,304 cycles | 11,495 and 61,287 cycles, goals pass | 30 |
 | Sign-off in every mode and corner | SIGNOFF PASS at both levels | not reached; see `signoff/pending` | 30 |
 
@@ -95,12 +95,12 @@ exceptions and goals. lvs and levels are open on the partition alone,
 which counts as not clean inside the top until a whole run of its own
 passes. Sign-off's drop is 0.076% (0.913 mV) and its clock_slew figure
 65.7 ps. The project's flat timing across both levels meets setup
-(+0.141 ns) and functional hold, and misses hold by 0.061 ns in shift mode
+(+0.141 ns) and functional hold, and misses hold by 0.060 ns in shift mode
 at the fast corner from `rst_n` to the first stage of `u_core_sync`, the
-core reset's synchronizer input, which sign-off's slack does not report;
-it also finds 237 drivers without parasitics against its bound of 100,
-the nets of the flow's antenna diodes, which its Verilog netlists leave
-out (run 30 record, section 5).
+core reset's synchronizer input, which sign-off's slack does not report
+(run 30 record, section 5). It now makes the flow's antenna diodes, which
+the Verilog netlists leave out and the SPEF lists, from each level's DEF,
+which took its drivers without parasitics from 237 to 4.
 
 ### RTL freeze
 
