@@ -159,8 +159,9 @@ which is no measure of its time alone. A clean clone of `fdbebf9` ended
 and so did a clean clone of `b4c15d7` (run 29's flow, records and RTL
 freeze), in about 20 minutes. A clean clone of `5e036af` (run 30's flow)
 ended `7 passed, 0 failed` in 21 minutes beside the partition's sign-off
-run on the other cores, and a clean clone of `530766d` (run 30's records)
-in 19 minutes with no other run on the machine.
+run on the other cores, a clean clone of `530766d` (run 30's records)
+in 19 minutes with no other run on the machine, and a clean clone of
+`7cb6ee3` (the flat timing script with the antenna diodes) in 17 minutes.
 Other targets:
 
 | Target | Result |
