@@ -80,7 +80,8 @@
       "+test=late_enable",
       "+test=solver_range",
       "+test=solver_scale",
-      "+test=mbist"
+      "+test=mbist",
+      "+test=mbist_fault +sram_stuck=8421"
     ],
     "timescale": "1ns/1ps"
   },

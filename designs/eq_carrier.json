@@ -73,7 +73,8 @@
       "+test=late_enable",
       "+test=solver_range",
       "+test=solver_scale",
-      "+test=mbist"
+      "+test=mbist",
+      "+test=mbist_fault +sram_stuck=8421"
     ],
     "instance": "dut.u_carrier0",
     "timescale": "1ns/1ps"

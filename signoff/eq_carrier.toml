@@ -55,15 +55,21 @@ load_ff   = 10.0
 # Macros
 # ------------------------------------------------------------------------------
 
+# The three SRAM kinds are simulated with the testbench's own models
+# (tb/sram_models.sv), which behave as the kit's functional models and can
+# hold one cell of a named memory at 1 for the run mbist_fault.
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = ["tb/sram_models.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+model = ["tb/sram_models.sv"]
 
 # the chip bench that tests the partition in place also builds the top's SRAMs
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+model = ["tb/sram_models.sv"]
 
 # ------------------------------------------------------------------------------
 # Scan

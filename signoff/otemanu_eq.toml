@@ -70,14 +70,20 @@ load_ff   = 10.0
 # Macros
 # ------------------------------------------------------------------------------
 
+# The three SRAM kinds are simulated with the testbench's own models
+# (tb/sram_models.sv), which behave as the kit's functional models and can
+# hold one cell of a named memory at 1 for the run mbist_fault.
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+model = ["tb/sram_models.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = ["tb/sram_models.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+model = ["tb/sram_models.sv"]
 
 # Each view of the routed partition is written in a session with its corner
 # alone. The LEF is the one that the top was built with.
@@ -129,6 +135,17 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the top's own registers are swapped for scan twins at the floorplan and stitched into chains 16 to 19 after placement"
+
+# ------------------------------------------------------------------------------
+# Decks
+# ------------------------------------------------------------------------------
+
+# The die holds over 10,000 cells, so drc runs the kit's main rules, as a
+# release run does, and leaves out the extra rules. The partition's own
+# whole runs keep the extra rules, so every partition copy inside the top has
+# passed them; the top's own cells and wiring have not.
+[decks]
+extra_rules = false
 
 # ------------------------------------------------------------------------------
 # Power

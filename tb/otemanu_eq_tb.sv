@@ -1533,6 +1533,55 @@ module otemanu_eq_tb;
   endtask
 
   // ===========================================================================
+  // mbist_fault: memory BIST with stuck-at cells
+  // ===========================================================================
+
+  // A memory whose read returns another value than expected sets its bit in
+  // MBIST_RESULT, and MBIST_STATUS names the lowest failing index
+  // (Otemanu-EQ Specification, partition, MBIST engine; top level, memory
+  // BIST). +sram_stuck names the memories whose model holds one cell at 1
+  // (tb/sram_models.sv).
+  task automatic run_mbist_fault();
+    logic [31:0] data;
+    logic [17:0] stuck;
+    logic [3:0]  expected;
+    int          lowest;
+    longint      start;
+    if (!$value$plusargs("sram_stuck=%h", stuck) || stuck == '0) begin
+      fail("mbist_fault needs +sram_stuck with at least one memory");
+      stuck = '0;
+    end
+    lowest = -1;
+    for (int i = 17; i >= 0; i--) if (stuck[i]) lowest = i;
+    watchdog_cycles = 100_000;
+
+    // every carrier's engine started through MBIST_START
+    for (int c = 0; c < CARRIERS; c++) axi_write(carrier_address(c, R_MBIST_START), 32'h1);
+    core_cycles(MBIST_EARLY_CYCLES + MBIST_LATE_CYCLES);
+    for (int c = 0; c < CARRIERS; c++) begin
+      expected = stuck[4 * c +: 4];
+      axi_read(carrier_address(c, R_MBIST_RESULT), data);
+      if (data[0] !== 1'b1 || data[1] !== (expected != 4'd0) || data[5:2] !== expected) begin
+        fail($sformatf("carrier %0d MBIST_RESULT %08h with stuck cells in memories %04b, expected %08h", c, data,
+                       expected, {26'd0, expected, expected != 4'd0, 1'b1}));
+      end
+    end
+
+    // the chip's test through MBIST_CTRL
+    axi_write(A_MBIST_CTRL, 32'h1);
+    start = cycle;
+    do begin
+      core_cycles(500);
+      axi_read(A_MBIST_STATUS, data);
+    end while (!data[0] && int'(cycle - start) < MBIST_CHIP_CYCLES);
+    $display("note: memory BIST with stuck cells %05h done after %0d cycles, status %08h", stuck, cycle - start, data);
+    if (data[1:0] !== 2'b11 || int'(data[8:4]) != lowest) begin
+      fail($sformatf("MBIST_STATUS %08h with stuck cells in memories %05h, expected a fail of memory %0d", data,
+                     stuck, lowest));
+    end
+  endtask
+
+  // ===========================================================================
   // registers: reset values, access types, unmapped addresses
   // ===========================================================================
 
@@ -1963,6 +2012,7 @@ module otemanu_eq_tb;
       "solver_range": run_solver_range();
       "solver_scale": run_solver_scale();
       "mbist":        run_mbist();
+      "mbist_fault":  run_mbist_fault();
       default:        fail($sformatf("unknown run %s", test_name));
     endcase
     finish_run();
