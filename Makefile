@@ -180,24 +180,34 @@ gds-top: route-top eco-carrier
 	$(call top_stage,finish,do-finish do-gds)
 
 # The same two ECO rounds on the routed top (flow variants eco1 and eco2),
-# and a third (flow/eco_fix.tcl) that routes again the nets which the second
-# left with violations and buffers clock pins over the slew limit; it writes
+# a third (flow/eco_fix.tcl, flow variant eco3) that routes again the nets
+# which the second left with violations and buffers clock pins over the
+# slew limit, and a fourth (flow/eco_spacing.tcl) that routes again the
+# signal wires on TopMetal2 that run too close to a wide strap; it writes
 # the flow variant eco that sign-off reads.
 TOP_ECO      := $(TOP_WORK)/results/ihp-sg13g2/otemanu_eq/eco
 TOP_ECO_FLOW := $(subst FLOW_VARIANT=base,FLOW_VARIANT=eco,$(TOP_FLOW))
 TOP_ECO1_FLOW := $(subst FLOW_VARIANT=base,FLOW_VARIANT=eco1,$(TOP_FLOW))
 TOP_ECO2_FLOW := $(subst FLOW_VARIANT=base,FLOW_VARIANT=eco2,$(TOP_FLOW))
+TOP_ECO3_FLOW := $(subst FLOW_VARIANT=base,FLOW_VARIANT=eco3,$(TOP_FLOW))
 
 eco-top: gds-top
 	@action=check; if $(TOP_STAGE) eco; then :; else \
 	  $(call eco_rounds,$(TOP_RESULTS),$(TOP_ECO1_FLOW),$(TOP_ECO2_FLOW),$(TOP_ECO)1,$(TOP_ECO)2) && \
-	  $(call eco_fix,$(TOP_ECO)2,$(TOP_ECO_FLOW),$(TOP_ECO),eco_fix.tcl) && \
+	  $(call eco_fix,$(TOP_ECO)2,$(TOP_ECO3_FLOW),$(TOP_ECO)3,eco_fix.tcl) && \
+	  $(call eco_route,$(TOP_ECO)3,$(TOP_ECO_FLOW),$(TOP_ECO),eco_spacing.tcl) && \
 	  action=record && $(TOP_STAGE) eco; fi
 
 define eco_fix
 	mkdir -p $(3) && \
 	$(2) run RUN_SCRIPT=$(ROOT)/flow/extract.tcl RUN_LOG_NAME_STEM=eco_extract \
 	  EXTRACT_ODB=$(1)/6_final.odb EXTRACT_NAME=eco_before && \
+	$(call eco_route,$(1),$(2),$(3),$(4))
+endef
+
+# a round that reads no parasitics
+define eco_route
+	mkdir -p $(3) && \
 	$(2) run RUN_SCRIPT=$(ROOT)/flow/$(4) RUN_LOG_NAME_STEM=eco_fix ECO_SOURCE=$(1) && \
 	$(2) do-6_report do-gds
 endef

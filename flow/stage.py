@@ -65,6 +65,7 @@ OWN_SETTINGS = {
     "FLOW_SDC":        {"cts", "eco"},
     "ECO_TCL":         {"eco"},
     "ECO_FIX_TCL":     {"eco"},
+    "ECO_SPACING_TCL": {"eco"},
     "ECO_CLOCK_SLEW":  {"eco"},
     "ECO_BUFFER_SLACK": {"eco"},
     "ECO_BUFFER_SLEW":  {"eco"},

@@ -144,6 +144,9 @@ export ECO_HOLD_SKIP_CLOCKS = clk_axi
 # ECO_CLOCK_SLEW (ns), sign-off's clock slew limit (150 ps, run 28).
 export ECO_FIX_TCL          = $(FLOW_SCRIPTS)/eco_fix.tcl
 export ECO_CLOCK_SLEW       = 0.15
+# A fourth round routes again the signal wires on TopMetal2 that run closer
+# than the kit's rule TM2.bR allows to a strap of 5 um or wider (run 31).
+export ECO_SPACING_TCL      = $(FLOW_SCRIPTS)/eco_spacing.tcl
 
 # Scan stitching after placement joins the first register of chain 16
 # straight to its port, after the flow has buffered the ports.

@@ -1,0 +1,286 @@
+# ------------------------------------------------------------------------------
+# eco_spacing.tcl
+# Fourth ECO round on the routed top: signal wires on TopMetal2 beside wide
+# power straps
+# ------------------------------------------------------------------------------
+
+# The kit's recommended rule TM2.bR asks 5.0 um between TopMetal2 lines
+# where one of them is at least 5.0 um wide and the two run in parallel for
+# more than 50 um. The technology LEF that the router reads does not carry
+# it, so the router kept signal wires at the normal spacing beside the
+# top's 12 um straps: in run 31 the top's drc found one, the test_mode net
+# of u_carrier3, 4.4 um from the VDD strap at y = 584.6 to 596.6 um for
+# 1,995 um.
+#
+# This round finds every such wire, obstructs TopMetal2 for the rule's
+# spacing along both long edges of every wide strap, routes the nets of
+# those wires again, removes the obstructions and looks again. A wire that
+# is still too close stops the round.
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_SOURCE)/6_final.odb
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set layer [[ord::get_db_tech] findLayer TopMetal2]
+if {$layer eq "NULL"} { error "eco_spacing: no TopMetal2 in the technology" }
+
+# the rule's figures: TM2_bR_w, TM2_bR and TM2_bR_cr of the kit's deck
+set wide_um  5.0
+set space_um 5.0
+set run_um   50.0
+
+# ------------------------------------------------------------------------------
+# Wide straps and the signal wires beside them
+# ------------------------------------------------------------------------------
+
+proc wide_straps {block layer limit} {
+  set straps {}
+  foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [$box getTechLayer] ne $layer} continue
+        if {min([$box getDX], [$box getDY]) >= $limit} {
+          lappend straps [list [$net getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+  }
+  return $straps
+}
+
+# Each signal shape on the layer that lies closer than the spacing to a
+# wide strap, with a parallel run over the bound, as
+# {net run_um gap_um xmin ymin xmax ymax} in um.
+proc close_wires {block layer straps space run} {
+  set found {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set it [odb::dbWirePathItr]
+    $it begin $wire
+    set path  [odb::dbWirePath]
+    set shape [odb::dbWirePathShape]
+    while {[$it getNextPath $path]} {
+      while {[$it getNextShape $shape]} {
+        if {[$shape cget -layer] ne $layer} continue
+        set box [$shape cget -shape]
+        if {[$box isVia]} continue
+        foreach strap $straps {
+          lassign $strap strap_net x1 y1 x2 y2
+          set run_x [expr {min($x2, [$box xMax]) - max($x1, [$box xMin])}]
+          set run_y [expr {min($y2, [$box yMax]) - max($y1, [$box yMin])}]
+          set gap_y [expr {max($y1 - [$box yMax], [$box yMin] - $y2)}]
+          set gap_x [expr {max($x1 - [$box xMax], [$box xMin] - $x2)}]
+          set hit {}
+          if {$run_x > $run && $gap_y >= 0 && $gap_y < $space} { set hit [list $run_x $gap_y] }
+          if {$run_y > $run && $gap_x >= 0 && $gap_x < $space} { set hit [list $run_y $gap_x] }
+          if {$hit ne ""} {
+            set dbu [$block getDbUnitsPerMicron]
+            lassign $hit length gap
+            lappend found [list [$net getName] [expr {double($length) / $dbu}] [expr {double($gap) / $dbu}] \
+              [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
+              [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+
+set wide  [expr {round($wide_um * $dbu)}]
+set space [expr {round($space_um * $dbu)}]
+set run   [expr {round($run_um * $dbu)}]
+
+set straps [wide_straps $block $layer $wide]
+if {[llength $straps] == 0} { error "eco_spacing: no TopMetal2 strap of $wide_um um or wider" }
+set close [close_wires $block $layer $straps $space $run]
+puts "eco_spacing: [llength $straps] straps of $wide_um um or wider, [llength $close] signal wires closer than $space_um um over more than $run_um um"
+set nets_to_fix {}
+foreach entry $close {
+  lassign $entry name length gap x1 y1 x2 y2
+  puts [format "eco_spacing: %s at (%.2f %.2f) (%.2f %.2f), run %.2f um, gap %.2f um" $name $x1 $y1 $x2 $y2 $length $gap]
+  if {[lsearch $nets_to_fix $name] < 0} { lappend nets_to_fix $name }
+}
+
+# ------------------------------------------------------------------------------
+# Routing with the obstructions
+# ------------------------------------------------------------------------------
+
+remove_fillers
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+
+# A band also ends the layer's spacing short of any other supply shape on
+# the layer: the top's VSS and VDD straps stand in pairs 4 um apart, and a
+# band between them is dropped.
+proc clip_band {band straps gap} {
+  lassign $band bx1 by1 bx2 by2
+  foreach strap $straps {
+    lassign $strap net x1 y1 x2 y2
+    if {$x2 + $gap <= $bx1 || $x1 - $gap >= $bx2 || $y2 + $gap <= $by1 || $y1 - $gap >= $by2} continue
+    if {$bx2 - $bx1 >= $by2 - $by1} {
+      # a horizontal band keeps the side away from the shape that it meets
+      if {$y1 <= $by1} { set by1 [expr {$y2 + $gap}] } else { set by2 [expr {$y1 - $gap}] }
+    } else {
+      if {$x1 <= $bx1} { set bx1 [expr {$x2 + $gap}] } else { set bx2 [expr {$x1 - $gap}] }
+    }
+  }
+  return [list $bx1 $by1 $bx2 $by2]
+}
+
+# Each band starts the layer's own spacing away from its strap, since an
+# obstruction that touches a strap is a violation that the router cannot
+# mend (a first try with bands that touched their straps kept 84 violations,
+# one for each band, through its first iterations). No wire fits between a
+# strap and its band, whose far edge lies at the rule's spacing.
+set gap [$layer getSpacing]
+if {$gap <= 0 || $gap >= $space} { error "eco_spacing: TopMetal2 spacing $gap leaves no band" }
+set specials [wide_straps $block $layer 1]
+
+# TopMetal2 shapes of the nets that keep their wires. A band leaves a hole
+# around each, the layer's spacing wide, so that no kept wire meets an
+# obstruction: a try with whole bands left 38 violations on TopMetal2,
+# against kept wires that the rule allows (runs under 50 um), which the
+# router did not mend in four iterations.
+proc kept_boxes {block layer skip} {
+  set boxes {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [lsearch -exact $skip [$net getName]] >= 0} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set it [odb::dbWirePathItr]
+    $it begin $wire
+    set path  [odb::dbWirePath]
+    set shape [odb::dbWirePathShape]
+    while {[$it getNextPath $path]} {
+      while {[$it getNextShape $shape]} {
+        if {[$shape cget -layer] ne $layer} continue
+        set box [$shape cget -shape]
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  return $boxes
+}
+
+# the pieces of a band that keep the spacing from every kept box
+proc band_pieces {band boxes gap} {
+  lassign $band bx1 by1 bx2 by2
+  set horizontal [expr {$bx2 - $bx1 >= $by2 - $by1}]
+  set cuts {}
+  foreach box $boxes {
+    lassign $box x1 y1 x2 y2
+    if {$x2 + $gap <= $bx1 || $x1 - $gap >= $bx2 || $y2 + $gap <= $by1 || $y1 - $gap >= $by2} continue
+    if {$horizontal} {
+      lappend cuts [list [expr {$x1 - $gap}] [expr {$x2 + $gap}]]
+    } else {
+      lappend cuts [list [expr {$y1 - $gap}] [expr {$y2 + $gap}]]
+    }
+  }
+  set start [expr {$horizontal ? $bx1 : $by1}]
+  set end   [expr {$horizontal ? $bx2 : $by2}]
+  set pieces {}
+  foreach cut [lsort -integer -index 0 $cuts] {
+    lassign $cut c1 c2
+    if {$c1 > $start} { lappend pieces [list $start [expr {min($c1, $end)}]] }
+    set start [expr {max($start, $c2)}]
+    if {$start >= $end} break
+  }
+  if {$start < $end} { lappend pieces [list $start $end] }
+  set result {}
+  foreach piece $pieces {
+    lassign $piece p1 p2
+    if {$p2 <= $p1} continue
+    if {$horizontal} {
+      lappend result [list $p1 $by1 $p2 $by2]
+    } else {
+      lappend result [list $bx1 $p1 $bx2 $p2]
+    }
+  }
+  return $result
+}
+
+set kept [kept_boxes $block $layer $nets_to_fix]
+set die [$block getDieArea]
+set obstructions {}
+set holes 0
+foreach strap $straps {
+  lassign $strap strap_net x1 y1 x2 y2
+  if {$x2 - $x1 >= $y2 - $y1} {
+    set bands [list [list $x1 [expr {$y1 - $space}] $x2 [expr {$y1 - $gap}]] \
+                    [list $x1 [expr {$y2 + $gap}] $x2 [expr {$y2 + $space}]]]
+  } else {
+    set bands [list [list [expr {$x1 - $space}] $y1 [expr {$x1 - $gap}] $y2] \
+                    [list [expr {$x2 + $gap}] $y1 [expr {$x2 + $space}] $y2]]
+  }
+  foreach band $bands {
+    lassign [clip_band $band $specials $gap] bx1 by1 bx2 by2
+    set bx1 [expr {max($bx1, [$die xMin])}]
+    set by1 [expr {max($by1, [$die yMin])}]
+    set bx2 [expr {min($bx2, [$die xMax])}]
+    set by2 [expr {min($by2, [$die yMax])}]
+    if {$bx2 <= $bx1 || $by2 <= $by1} continue
+    set pieces [band_pieces [list $bx1 $by1 $bx2 $by2] $kept $gap]
+    incr holes [expr {[llength $pieces] - 1}]
+    foreach piece $pieces {
+      lassign $piece px1 py1 px2 py2
+      lappend obstructions [odb::dbObstruction_create $block $layer $px1 $py1 $px2 $py2]
+    }
+  }
+}
+puts "eco_spacing: [llength $obstructions] TopMetal2 obstructions beside the straps, [llength $kept] kept TopMetal2 shapes, about $holes holes"
+
+foreach name $nets_to_fix {
+  set net [$block findNet $name]
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+puts "eco_spacing: [llength $nets_to_fix] nets to route again: [join $nets_to_fix { }]"
+
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+
+# The router's check also marks 27 Metal1 spacings of the routed top's
+# clock nets to the supply rails, which it reads against the clock nets'
+# non-default spacing and cannot mend; sign-off holds those nets to the
+# LEF's spacing and passed them (run 30). In a trial of this round the
+# TopMetal2 routes were clean after the first iteration, with those 27
+# marks alone left, so the router stops after five iterations instead of 64.
+set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1 -droute_end_iter 5]
+detailed_route {*}$route_args
+
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+  repair_antennas
+  detailed_route {*}$route_args
+}
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+
+foreach obstruction $obstructions {
+  odb::dbObstruction_destroy $obstruction
+}
+
+set still [close_wires $block $layer $straps $space $run]
+foreach entry $still {
+  lassign $entry name length gap x1 y1 x2 y2
+  puts [format "eco_spacing: still %s at (%.2f %.2f) (%.2f %.2f), run %.2f um, gap %.2f um" $name $x1 $y1 $x2 $y2 $length $gap]
+}
+if {[llength $still] > 0} {
+  error "eco_spacing: [llength $still] signal wires still closer than $space_um um to a wide strap"
+}
+puts "eco_spacing: no signal wire closer than $space_um um to a wide strap over more than $run_um um"
+
+# ------------------------------------------------------------------------------
+# Fill and result
+# ------------------------------------------------------------------------------
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+set source_sdc $::env(ECO_SOURCE)/6_final.sdc
+if {![file exists $source_sdc]} { set source_sdc $::env(ECO_SOURCE)/6_1_fill.sdc }
+file copy -force $source_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
