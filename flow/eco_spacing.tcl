@@ -132,20 +132,18 @@ proc clip_band {band straps gap} {
   return [list $bx1 $by1 $bx2 $by2]
 }
 
-# Each band starts the layer's own spacing away from its strap, since an
-# obstruction that touches a strap is a violation that the router cannot
-# mend (a first try with bands that touched their straps kept 84 violations,
-# one for each band, through its first iterations). No wire fits between a
-# strap and its band, whose far edge lies at the rule's spacing.
+# Each band starts the layer's own spacing away from its strap, so that no
+# obstruction touches a supply shape; no wire fits between a strap and its
+# band, whose far edge lies at the rule's spacing.
 set gap [$layer getSpacing]
 if {$gap <= 0 || $gap >= $space} { error "eco_spacing: TopMetal2 spacing $gap leaves no band" }
 set specials [wide_straps $block $layer 1]
 
 # TopMetal2 shapes of the nets that keep their wires. A band leaves a hole
 # around each, the layer's spacing wide, so that no kept wire meets an
-# obstruction: a try with whole bands left 38 violations on TopMetal2,
-# against kept wires that the rule allows (runs under 50 um), which the
-# router did not mend in four iterations.
+# obstruction: tries with whole bands, touching their straps or not, kept
+# 38 violations on TopMetal2 through three or four iterations, where bands
+# met kept wires that the rule allows (runs under 50 um).
 proc kept_boxes {block layer skip} {
   set boxes {}
   foreach net [$block getNets] {
@@ -244,11 +242,13 @@ puts "eco_spacing: [llength $nets_to_fix] nets to route again: [join $nets_to_fi
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
 
 # The router's check also marks 27 Metal1 spacings of the routed top's
-# clock nets to the supply rails, which it reads against the clock nets'
-# non-default spacing and cannot mend; sign-off holds those nets to the
-# LEF's spacing and passed them (run 30). In a trial of this round the
-# TopMetal2 routes were clean after the first iteration, with those 27
-# marks alone left, so the router stops after five iterations instead of 64.
+# clock nets to the supply rails, read against the clock nets' non-default
+# spacing. In a trial of this round the TopMetal2 routes were clean after
+# the first iteration with those 27 marks alone left, and in the round (run
+# 31) they fell to 4 at the third iteration and to 0 at the fifth. The
+# router stops after five iterations instead of 64, to bound the round's
+# time; its report names any violation left, and sign-off judges the
+# routing again.
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1 -droute_end_iter 5]
 detailed_route {*}$route_args
 

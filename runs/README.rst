@@ -311,6 +311,16 @@ produce the figure.
      - 0
      - 0
      - -
+   * - 31
+     - both
+     - partition's whole sign-off with ``mbist_fault`` (PASS); top's fourth
+       ECO round (TopMetal2 spacing) and whole sign-off (PASS)
+     - +0.225
+     - 0.000
+     - +0.014
+     - 0
+     - 0
+     - -
 
 2. Records
 ==========
@@ -342,8 +352,12 @@ top that routes the second round's violations again and buffers one clock
 pin, with the assertion guard that lets the top's gatesim pass (29), and a
 third ECO round on the partition that buffers slow drivers on its failing
 paths, with the partition's whole sign-off run and the top's on the merged
-GDS (30). ``runs/signoff.csv`` holds the main figures of the partition's
-whole run of run 30, as ``signoff run --record`` wrote them. Runs 23, 25, 26, 29 and 30 give sign-off's slack (setup at the slow corner, hold
+GDS (30), and the stuck-cell BIST run that brings the partition's mutants
+to the bar, the partition's passing whole run, the top's fourth ECO round
+for the kit's TopMetal2 wide-line spacing and the top's passing whole run
+(31). ``runs/signoff.csv`` holds the main figures of both levels' whole
+runs of run 31, as ``signoff run --record`` wrote them (the partition's
+equal those of run 30). Runs 23, 25, 26, 29, 30 and 31 give sign-off's slack (setup at the slow corner, hold
 at the worst corner). From run
 12 on, WNS, TNS and hold of a run that reached the clock tree are those after
 the tree's repair, and the overflow is the global route's total.

@@ -149,8 +149,11 @@ def read_shapes(path):
     return nets
 
 
-def dump_shapes(odb, output, timeout):
-    wires = output / f"{Path(odb).parent.name}_{Path(odb).stem}.wires"
+def dump_shapes(name, odb, output, timeout):
+    # Named after the level too: both levels' final databases are eco/6_final.odb,
+    # and a name from the path alone let the top reuse the partition's shapes
+    # (run 31 record, section 5).
+    wires = output / f"{name}_{Path(odb).parent.name}_{Path(odb).stem}.wires"
     if wires.is_file() and wires.stat().st_mtime > Path(odb).stat().st_mtime:
         return wires
     settings = {"IR_EM_ODB": str(odb), "IR_EM_WIRES": str(wires)}
@@ -329,7 +332,7 @@ def level_data(name, folder, odb, wires, output, args):
     if not voltage_files:
         raise Failure(f"no voltage files in {folder / 'ir'}")
     if wires is None:
-        wires = dump_shapes(need(odb, "routed database"), output, args.timeout)
+        wires = dump_shapes(name, need(odb, "routed database"), output, args.timeout)
     shapes = read_shapes(wires)
     nets = {}
     for voltage in voltage_files:
@@ -339,6 +342,13 @@ def level_data(name, folder, odb, wires, output, args):
                      "currents": read_currents(folder / "ir" / f"{net}.current.csv")}
         if net not in shapes:
             raise Failure(f"{net} has no supply shapes in {wires}")
+        # Every layer that carries the analysis' wire segments must have shapes of
+        # the net, or the shapes are of another layout.
+        layers = {first[0] for first, second, _, _ in nets[net]["currents"] if first[0] == second[0]}
+        missing = sorted(layer for layer in layers if layer not in shapes[net].wires)
+        if missing:
+            raise Failure(f"{name}: {net} has segments on {', '.join(missing)} in its current file, "
+                          f"but no shapes there in {wires}")
     worst = 1e3 * max(max(data["drops"].values()) for data in nets.values())
     # The files must be the ones that the report's figure came from.
     if worst < figures["ir_drop_mv"] * 0.99 - 1e-3:
@@ -487,6 +497,12 @@ def self_test(args):
     passed = case("good case", good, good / "otemanu_eq", 0, CASE_FIGURES)
     passed &= case("bad case: drop and TopMetal2 over their limits", bad, bad / "otemanu_eq", 1)
     passed &= case("broken case: a short line in a current file", good, broken, 2)
+    mixed = output / "mixed"
+    if mixed.exists():
+        shutil.rmtree(mixed)
+    shutil.copytree(good, mixed)
+    shutil.copy(good / "eq_carrier.wires", mixed / "otemanu_eq.wires")
+    passed &= case("broken case: the partition's shapes given for the top", mixed, mixed / "otemanu_eq", 2)
     print(f"ir_em self-test: {'PASS' if passed else 'FAIL'}")
     return 0 if passed else 1
 

@@ -18,7 +18,9 @@ despreads each user's DRC, ACK and traffic symbols.
 
 ![Routed otemanu_eq](doc/images/otemanu_eq_route.png)
 
-*The chip after its detailed route and three ECO rounds (run 29), die
+*The chip after its detailed route and ECO rounds (drawn from run 31's
+layout, which differs from run 29's by one TopMetal2 wire that the picture
+does not show), die
 9,350 x 1,285 um: the four `eq_carrier` partitions (light blue, R0, R0, MY,
 MY), the middle region with the solver's logic and its two SRAMs, the west
 and east end regions, and the port buffers in the edge strips. The routed
@@ -27,37 +29,41 @@ partition after its three ECO rounds (run 30) is in
 
 ## Status
 
-The design is **not signed off**. Both levels were rebuilt from an empty
-build folder in run 26 (flow of commits `de9f67d` to `99a1e8b`, RTL of
-`6880dfd`), which reproduced the partition of runs 21 and 23 figure for
-figure. Run 28 built the top again with the partitions moved clear of the
-top's TopMetal1 power straps (commit `a40244d`), and run 29 added a third
-ECO round on the top (commit `b4ee47b`) and guarded the partition's
-assertions (commit `7241bb6`, same partition netlist byte for byte). The
-RTL is frozen at commit `7241bb6` (see RTL freeze below).
+Both levels are **signed off**: the partition's whole sign-off run and
+the top's each end in SIGNOFF PASS (run 31, figures in `runs/signoff.csv`
+and `runs/31_signoff_both_levels.rst`). Open items of the specification
+that sign-off does not judge remain, measured by the project's own checks
+and listed in `signoff/pending`: the top's scan chain balance, 8 `scan_out`
+bits unknown after reset, the top's core clock skew (1.520 ns against
+0.3 ns), the partition's utilization (64.69% against 62%) and flat
+timing's shift-mode hold from `rst_n` (-0.060 ns).
 
-Run 30 added a third ECO round on the partition (commit `5e036af`), which
-puts a buffer after each slow driver on the paths that missed setup, and
-merged the new partition into the top's GDS without running any top layout
-stage again. The partition's whole sign-off run on that layout (run 30,
-recorded in `runs/signoff.csv`) is OPEN on the mutant bar alone (25 of 30
-against 26): 27 checks pass, slack (+0.141 ns setup, +0.060 ns hold), drc
-and lvs among them, and six have nothing to judge there.
+Both levels were rebuilt from an empty build folder in run 26 (flow of
+commits `de9f67d` to `99a1e8b`, RTL of `6880dfd`). Run 28 built the top
+again with the partitions moved clear of the top's TopMetal1 power straps
+(commit `a40244d`), run 29 added a third ECO round on the top (commit
+`b4ee47b`), and run 30 a third ECO round on the partition (commit
+`5e036af`). The RTL is frozen at commit `7241bb6` (see RTL freeze below).
 
-The top's sign-off of run 30, on run 29's layout with the new partition
-(every check but drc and record), passes 27 checks, slack (+0.225 ns
-setup, +0.014 ns hold), routing, antenna, clocks, ir, gatesim (22 of 22),
-bench, coverage, mutants and goals among them, and stays open on lvs and
-levels, which wait for a partition that passes its whole run. The top's
-drc has not been run.
+Run 31 closed both levels. The testbench gained its own SRAM models with
+stuck-at cells and the run `mbist_fault` (commit `3362f3e`), which
+catches the partition's mutant 10 and brings its mutant check to the bar
+(26 of 30); the partition's whole run on run 30's layout then passed. The
+top's first drc (the kit's main rules) found one TopMetal2 wire 4.4 um
+from a 12 um strap, against the kit's 5.0 um wide-line rule TM2.bR, which
+the router's LEF does not carry; a fourth ECO round on the top
+(`flow/eco_spacing.tcl`, commit `f15e093`) routes such wires again, and
+the top's whole run on that layout passed, drc, lvs and levels among its
+30 checks.
 
 Figures below come from run 26 unless a row names another run, and each
-names the run record in `runs/` that made it. Run 30's sign-off and own
-checks were made with the files of commit `5e036af`, with the pending rows
-of the partition's slack and record and of the top's goals already
-removed; run 29's with those of
-commit `b4ee47b` and the merged RTL guard of `7241bb6`. The sign-off runs of
-run 26 were made with the configuration of commit `57931b5`.
+names the run record in `runs/` that made it. Run 31's sign-off runs were
+made with the files of commit `3362f3e` (partition) and `f15e093` (top);
+its own checks with those of the commit that records run 31. Run 30's
+sign-off and own checks were made with the files of commit `5e036af`,
+run 29's with those of commit `b4ee47b` and the merged RTL guard of
+`7241bb6`. The sign-off runs of run 26 were made with the configuration
+of commit `57931b5`.
 
 The table compares the specification's targets with the measured figures.
 
@@ -66,12 +72,12 @@ The table compares the specification's targets with the measured figures.
 | Core clock, setup at placement (slow corner, OCV, uncertainty) | WNS no worse than -0.42 ns | partition -0.006 ns; top 0.000 ns on its own paths and at the partition pins, apart from `scan_en` into the partitions (-6.0 ns against the flow's bound only; sign-off holds it at 0) | 12, 17 |
 | Core clock after the clock tree | met | partition -0.112 / +0.050 ns; top setup -0.146 ns, hold -2.92 ns on `clk_axi` registers, read with both corners in one session (met with the fast corner alone in run 20) | 21, 22 |
 | Partition sign-off timing, extracted (slow setup, fast hold) | met | setup +0.141 ns, hold +0.060 ns after the third ECO round; -0.561 ns on 5 endpoints after the second, -1.134 ns on 46 endpoints after the first | 30, 26, 23 |
-| Partition sign-off, whole run | SIGNOFF PASS | run 30: OPEN on mutants alone (25 of 30), 27 checks passed, slack, drc and lvs among them, figures recorded; run 28, on run 26's layout: OPEN on slack (-0.561 ns), mutants and record | 30, 28 |
+| Partition sign-off, whole run | SIGNOFF PASS | run 31: SIGNOFF PASS, 28 checks passed (mutants 26 of 30 with `mbist_fault`), figures recorded; run 30: OPEN on mutants alone (25 of 30); run 28, on run 26's layout: OPEN on slack (-0.561 ns), mutants and record | 31, 30, 28 |
 | Solve latency, four carriers | 16,384 cycles | 11,495 cycles (12,743 at six users) | bench on `8443b10`, `scripts/solve_cycles_6.py` |
 | Window solved and equalized | 98,304 cycles | 61,287 cycles | bench on `8443b10` |
 | Partition utilization | 52% | 52.4% at floorplan, 64.69% after the three ECO rounds (64.55% after two) | 04, 30 (`scripts/clock_metrics.py`) |
 | Clock insertion and skew | | partition 2.539 ns slow, 1.090 ns fast, skew 0.403 / 0.173 ns; top core clock 5.303 ns slow, skew 1.520 / 0.764 ns (missed, bar 0.3 ns; 1.117 / 0.571 ns in run 26, the latest pin now being the register that the top's third ECO round buffered); top `clk_axi` skew 0.043 ns slow | 30 (`scripts/clock_metrics.py`) |
-| Testbench on RTL, coverage, mutants | every run passes; 90% lines and branches; bars 26 of 30 and 14 of 20 | 11 of 11 runs pass; coverage 99.2% / 98.5% (top), 98.5% / 97.6% (partition); top mutants 27 of 30 and 17 of 20 (run 30); partition 25 of 30 (missed) and 18 of 20 | 16, 30, Otemanu-EQ Chip Testbench |
+| Testbench on RTL, coverage, mutants | every run passes; 90% lines and branches; bars 26 of 30 and 14 of 20 | 12 of 12 runs pass; coverage 99.2% / 98.5% (top), 98.5% / 97.6% (partition); top mutants 27 of 30 and 17 of 20; partition 26 of 30 and 18 of 20 (25 of 30 before `mbist_fault`, run 30) | 31, Otemanu-EQ Chip Testbench |
 | Die outline | strip of about 7:1 | 9,349.92 x 1,285.20 um (7.28:1) | 22 |
 | Partition size | about 18,000 cells (limit 54,000) | 51,314 cells | 01 |
 | Top's own size | about 14,000 cells (limit 42,000) | 40,083 cells | solver pipelining, `8443b10` |
@@ -80,27 +86,30 @@ The table compares the specification's targets with the measured figures.
 | Scan chains within 10% of their mean | every chain | every chain of both final netlists shifts; partition 2,240 to 2,241; the top's own 1,313 against a mean of 2,055 (missed; no chain count meets it) | 30 (`scripts/scan_shift.py`) |
 | Control outputs known after reset | none unknown | 8 `scan_out` bits unknown after reset on the final netlists (missed) | 30 (`scripts/four_state.py`) |
 | Memory BIST on the netlist | every memory | 18 of 18 pass on the final netlists | 30 (`scripts/mbist_netlist.py`) |
-| Static IR drop per rail at 1.25 x peak power | 2% (24 mV) | the two levels together at 1.25 x: VDD 1.33 mV, VSS 1.14 mV (27.2 mV on VDD in run 26, before the partitions cleared the top's straps); sign-off's own figure passes at both levels (partition 0.065%, top 0.076%) | 30 (`scripts/ir_em.py`) |
-| Supply current density at that current | 70% of the LEF's DC limit | at most 49.5% (top VSS), partition at most 34.1% | 30 (`scripts/ir_em.py`) |
-| Top sign-off timing, extracted | met | met in every mode and corner, setup +0.225 ns, hold +0.014 ns (runs 29 and 30); run 26: hold -0.815 ns from `scan_in[16]` | 30, 29, 26 |
-| Flat timing across both levels (slow setup, fast hold, both modes) | met | setup +0.141 ns, hold +0.005 ns in functional mode; -0.060 ns in shift mode from `rst_n` to `u_core_sync.stage1_n` (missed); `smp*` and `sym*_ready` hold +0.226 ns; recovery and removal met; 4 drivers without parasitics (bound 100; 237 before the script made the antenna diodes) | 30 (`scripts/flat_timing.py`) |
+| Static IR drop per rail at 1.25 x peak power | 2% (24 mV) | the two levels together at 1.25 x: VDD 4.50 mV, VSS 4.26 mV, now with each partition's 56.76 mW drawn through the top's grid (1.33 mV in run 30 without it; 27.2 mV on VDD in run 26, before the partitions cleared the top's straps); sign-off's own figure passes at both levels (partition 0.065%, top 0.265%) | 31 (`scripts/ir_em.py`) |
+| Supply current density at that current | 70% of the LEF's DC limit | at most 42.0% (top VDD), partition at most 34.1%; earlier runs' top figures were judged with the partition's shapes and do not stand (run 31 record, section 5) | 31 (`scripts/ir_em.py`) |
+| Top sign-off timing, extracted | met | met in every mode and corner, setup +0.225 ns, hold +0.014 ns (runs 29 to 31); run 26: hold -0.815 ns from `scan_in[16]` | 31, 29, 26 |
+| Flat timing across both levels (slow setup, fast hold, both modes) | met | setup +0.141 ns, hold +0.005 ns in functional mode; -0.060 ns in shift mode from `rst_n` to `u_core_sync.stage1_n` (missed); `smp*` and `sym*_ready` hold +0.226 ns; recovery and removal met; 4 drivers without parasitics (bound 100; 237 before the script made the antenna diodes) | 31, 30 (`scripts/flat_timing.py`) |
 | Solve and window goals at the top's sign-off | 16,384 and 98,304 cycles | 11,495 and 61,287 cycles, goals pass | 30 |
-| Sign-off in every mode and corner | SIGNOFF PASS at both levels | not reached; see `signoff/pending` | 30 |
+| Sign-off in every mode and corner | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels, whole runs with `--record` (partition 28 checks, top 30); the top's drc on the kit's main rules, the partition's with the extra rules too | 31 |
 
-In the top's sign-off of run 30 every item of 27 checks passes: lock,
-design, bench, coverage, mutants, gatesim, size, equivalence, rtl,
-structure, crossings, placement, macros, grid, routing, antenna, power, ir,
-corners, parasitics, slack, clocks, electrical, sdc, constrained,
-exceptions and goals. lvs and levels are open on the partition alone,
-which counts as not clean inside the top until a whole run of its own
-passes. Sign-off's drop is 0.076% (0.913 mV) and its clock_slew figure
-65.7 ps. The project's flat timing across both levels meets setup
-(+0.141 ns) and functional hold, and misses hold by 0.060 ns in shift mode
-at the fast corner from `rst_n` to the first stage of `u_core_sync`, the
-core reset's synchronizer input, which sign-off's slack does not report
-(run 30 record, section 5). It now makes the flow's antenna diodes, which
-the Verilog netlists leave out and the SPEF lists, from each level's DEF,
-which took its drivers without parasitics from 237 to 4.
+In the top's whole sign-off run of run 31 every item of 30 checks passes:
+lock, design, bench, coverage, mutants, gatesim, size, equivalence, rtl,
+structure, crossings, placement, macros, grid, routing, antenna, power,
+ir, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc,
+constrained, exceptions, levels and goals. Its drc runs the kit's main
+rules without the extra ones, as a release run does above 10,000 cells,
+with the partitions as black boxes that passed their own run (which keeps
+the extra rules). Sign-off's drop is 0.265% (3.175 mV), now with each
+partition's power counted, and its clock_slew figure 65.7 ps. The
+project's flat timing across both levels meets setup (+0.141 ns) and
+functional hold, and misses hold by 0.060 ns in shift mode at the fast
+corner from `rst_n` to the first stage of `u_core_sync`, the core reset's
+synchronizer input, which sign-off's slack does not report (run 30
+record, section 5). The project's ir_em check named its dump of supply
+shapes after the database alone, so the top was judged with the
+partition's shapes up to run 31; it now names the level too and stops on
+a layer without shapes (run 31 record, section 5).
 
 ### RTL freeze
 
@@ -108,7 +117,8 @@ The RTL is frozen at commit `7241bb6`. Its last change guards the
 assertions of `fir`, `sym_out` and `stat_accum`, which fired before the
 first reset from random starts and failed the top's gatesim (run 29 record).
 No open item calls for another RTL change: the partition's setup miss was
-a matter of layout (closed by its third ECO round in run 30), and the
+a matter of layout (closed by its third ECO round in run 30), the
+partition's mutant bar was met by a testbench run (run 31), and the
 surviving mutants change no output in the
 testbench's runs, and in further scenarios only outputs that the interface
 leaves open (Otemanu-EQ Chip Testbench, section 8). At 52% utilization the partition's
@@ -168,7 +178,7 @@ Other targets:
 |---|---|
 | `make place` | Both levels through global placement |
 | `make views` | Partition views for the top, from the partition's clock-tree stage |
-| `make eco-carrier`, `make eco-top` | The three ECO rounds on each routed level (flow variants `eco1` and `eco2` from `flow/eco.tcl`, then `eco`): the partition's third buffers slow drivers on failing paths (`flow/eco_buffer.tcl`), the top's routes violating nets again and buffers slow clock pins (`flow/eco_fix.tcl`) |
+| `make eco-carrier`, `make eco-top` | The ECO rounds on each routed level (flow variants `eco1` and `eco2` from `flow/eco.tcl`, then the partition's third, `eco`, and the top's third and fourth, `eco3` and `eco`): the partition's third buffers slow drivers on failing paths (`flow/eco_buffer.tcl`), the top's third routes violating nets again and buffers slow clock pins (`flow/eco_fix.tcl`), and its fourth routes again the TopMetal2 wires that run too close to a wide strap (`flow/eco_spacing.tcl`) |
 | `make merge-top` | The top's final GDS merged again when the partition's final GDS changes, with no top layout stage run again |
 | `make spef-carrier`, `make spef-top` | Slow and fast corner SPEFs of each level's final layout (`flow/extract.tcl`) |
 | `make gds` | Both levels to GDS |
