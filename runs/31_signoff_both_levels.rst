@@ -239,6 +239,22 @@ from 0.354 to 3.524 mV.
 6. What was not run or is open
 ==============================
 
+- Antennas across the partitions' edge (``hardened_antennas`` in
+  ``signoff/pending``). A stricter copy of the kit's antenna deck, which
+  does not count a diode that only a higher metal joins (made with ``sed``
+  from the kit's ``antenna.drc`` into a temporary folder, not kept in the
+  repository), was run with KLayout on the top's final GDS of this run
+  (93 minutes, one thread). It gives 378 markers, a gate counting once
+  for each layer after which its cumulative ratio breaks the limit: 306
+  over 220, up to 9,676 (a gate at (7332.2, 736.1) um, after Metal5 and
+  both top metals), and 72 between 200 and 220. By layer: TopMetal2 96
+  (82 over 220), TopMetal1 96 (82), Metal5 86 (72), Metal4 80 (66),
+  Metal3 14 (4) and Metal2 6 (0). Sign-off's antenna check passes the
+  layout; the kit's own antenna deck was not run on it. The cure that the flow's notes give, an ``sg13g2_antennanp``
+  beside each partition input and each gate that a partition drives before
+  global routing, was not made, and the gates were not traced to their
+  nets.
+
 - The top's drc runs the kit's main rules only; the partition's runs keep
   the extra rules.
 - ``flow/eco_spacing.tcl`` walks wire shapes in two procedures that share

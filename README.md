@@ -36,7 +36,12 @@ that sign-off does not judge remain, measured by the project's own checks
 and listed in `signoff/pending`: the top's scan chain balance, 8 `scan_out`
 bits unknown after reset, the top's core clock skew (1.520 ns against
 0.3 ns), the partition's utilization (64.69% against 62%) and flat
-timing's shift-mode hold from `rst_n` (-0.060 ns).
+timing's shift-mode hold from `rst_n` (-0.060 ns). Antennas of the nets
+that cross a partition's edge are not seen by the flow or by sign-off's
+antenna check; a stricter copy of the kit's antenna deck, which counts no
+diode that only a higher metal joins, gives 306 markers over a ratio of
+220 (up to 9,676) on run 31's top GDS, and no diodes were added there
+(run 31 record, section 6).
 
 Both levels were rebuilt from an empty build folder in run 26 (flow of
 commits `de9f67d` to `99a1e8b`, RTL of `6880dfd`). Run 28 built the top
