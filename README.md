@@ -177,6 +177,10 @@ ended `7 passed, 0 failed` in 21 minutes beside the partition's sign-off
 run on the other cores, a clean clone of `530766d` (run 30's records)
 in 19 minutes with no other run on the machine, and a clean clone of
 `7cb6ee3` (the flat timing script with the antenna diodes) in 17 minutes.
+A clean clone of `1f5c81c` (run 31's records, twelve bench runs) ended
+`7 passed, 0 failed` in 23 minutes with CI held to 8 cores beside a
+KLayout job, and a clean clone of `7b3907d` (the last change before this
+line) in about 15 minutes with no other run on the machine.
 Other targets:
 
 | Target | Result |
