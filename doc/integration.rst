@@ -109,8 +109,8 @@ whole scan test. ``scan_en`` is low in functional operation. In
 ``test_mode`` the reset inputs drive the block's reset nets directly, so
 ``rst_n`` and ``axi_aresetn`` must be held high while the chains shift.
 
-Each partition instance has its own four chains on the block's scan ports,
-and the top's own registers have four more. The assignment is given below.
+Each partition instance has its own five chains on the block's scan ports,
+and the top's own registers have three more. The assignment is given below.
 
 .. list-table::
    :header-rows: 1
@@ -118,10 +118,10 @@ and the top's own registers have four more. The assignment is given below.
 
    * - Scan ports
      - Chain
-   * - ``scan_in[4c+k]``, ``scan_out[4c+k]``, c = 0 to 3, k = 0 to 3
+   * - ``scan_in[5c+k]``, ``scan_out[5c+k]``, c = 0 to 3, k = 0 to 4
      - Chain k of ``u_carrier<c>``
-   * - ``scan_in[16]`` to ``scan_in[19]``, ``scan_out[16]`` to
-       ``scan_out[19]``
+   * - ``scan_in[20]`` to ``scan_in[22]``, ``scan_out[20]`` to
+       ``scan_out[22]``
      - The top's own chains
 
 The chains are balanced within 10% of their mean length. The lengths are

@@ -179,7 +179,7 @@ is 0 throughout. The budgets assume a driver of ``sg13g2_buf_4`` and a load of
      - Scan shift enable, low in functional operation
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 20, 20
+     - 23, 23
      - west
      - ``clk_shift``
      - Scan chains (Section 11)
@@ -716,7 +716,7 @@ while ``scan_en`` is high.
 
    * - Chain
      - Registers
-   * - 4c + k, c = 0 to 3, k = 0 to 3
+   * - 5c + k, c = 0 to 3, k = 0 to 4
      - Chain k of ``u_carrier<c>``
-   * - 16 to 19
+   * - 20 to 22
      - The top's own registers

@@ -253,12 +253,14 @@ workload run at five users per carrier.
 =======
 
 Every register is on a scan chain, and every clock gate has a scan enable.
-Each partition has four chains, and each partition instance has its own four
-chains to the top's scan ports (``scan_in[4c+k]`` and ``scan_out[4c+k]`` for
-chain k of ``u_carrier<c>``). The top's own registers use chains 16 to 19. No
-chain ends on a synchronizer's first stage. ``mbist_ctrl`` starts the four
-partitions' engines over the links, tests ``u_factor`` and ``u_rhs`` itself,
-and reports pass, fail and the failing memory through the register file.
+Each partition has five chains, and each partition instance has its own five
+chains to the top's scan ports (``scan_in[5c+k]`` and ``scan_out[5c+k]`` for
+chain k of ``u_carrier<c>``). The top's own registers use chains 20 to 22.
+Every chain ends on a register with a reset, so that each ``scan_out`` is
+known after reset, and never on a synchronizer's first stage.
+``mbist_ctrl`` starts the four partitions' engines over the links, tests
+``u_factor`` and ``u_rhs`` itself, and reports pass, fail and the failing
+memory through the register file.
 
 9. Size parameter
 =================

@@ -210,8 +210,9 @@ puts "eco: $advanced SRAM clock delay buffers bypassed"
 # ------------------------------------------------------------------------------
 
 # Inputs named in ECO_BUFFER_INPUTS get a port buffer in the first round.
-# Scan stitching after placement joined the top's scan_in[16] straight to
-# its first register, after the flow had buffered its ports (run 25).
+# Scan stitching after placement joined the top's first scan input
+# straight to its first register, after the flow had buffered its ports
+# (run 25).
 set sizing_only [expr {[info exists ::env(ECO_SIZING_ONLY)] && $::env(ECO_SIZING_ONLY) eq "1"}]
 if {[info exists ::env(ECO_BUFFER_INPUTS)] && !$sizing_only} {
   set port_buffer [lindex [get_lib_cells */sg13g2_buf_2] 0]

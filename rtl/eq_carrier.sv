@@ -9,8 +9,8 @@ module eq_carrier
   input  logic        rst_n,
   input  logic        test_mode,
   input  logic        scan_en,
-  input  logic [3:0]  scan_in,
-  output logic [3:0]  scan_out,
+  input  logic [4:0]  scan_in,
+  output logic [4:0]  scan_out,
 
   // samples, north edge
   input  logic [31:0] smp_data,
@@ -79,7 +79,7 @@ module eq_carrier
 );
 
   // Chains are stitched by the flow.
-  assign scan_out = 4'b0000;
+  assign scan_out = 5'b00000;
 
   // ---------------------------------------------------------------------------
   // Reset

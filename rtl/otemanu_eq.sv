@@ -61,8 +61,8 @@ module otemanu_eq
   // test, west edge
   input  logic        test_mode,
   input  logic        scan_en,
-  input  logic [19:0] scan_in,
-  output logic [19:0] scan_out
+  input  logic [22:0] scan_in,
+  output logic [22:0] scan_out
 );
 
   // ---------------------------------------------------------------------------
@@ -487,16 +487,16 @@ module otemanu_eq
   assign sym2_valid = sym_valid[2];
   assign sym3_valid = sym_valid[3];
 
-  // top chains 16 to 19 are stitched by the flow
-  assign scan_out[19:16] = 4'd0;
+  // top chains 20 to 22 are stitched by the flow
+  assign scan_out[22:20] = 3'd0;
 
   eq_carrier u_carrier0 (
     .clk              (clk),
     .rst_n            (carrier_rst_n[0]),
     .test_mode        (test_mode),
     .scan_en          (scan_en),
-    .scan_in          (scan_in[3:0]),
-    .scan_out         (scan_out[3:0]),
+    .scan_in          (scan_in[4:0]),
+    .scan_out         (scan_out[4:0]),
     .smp_data         (smp_data[0]),
     .smp_valid        (smp_valid[0]),
     .smp_sync         (smp_sync[0]),
@@ -555,8 +555,8 @@ module otemanu_eq
     .rst_n            (carrier_rst_n[1]),
     .test_mode        (test_mode),
     .scan_en          (scan_en),
-    .scan_in          (scan_in[7:4]),
-    .scan_out         (scan_out[7:4]),
+    .scan_in          (scan_in[9:5]),
+    .scan_out         (scan_out[9:5]),
     .smp_data         (smp_data[1]),
     .smp_valid        (smp_valid[1]),
     .smp_sync         (smp_sync[1]),
@@ -615,8 +615,8 @@ module otemanu_eq
     .rst_n            (carrier_rst_n[2]),
     .test_mode        (test_mode),
     .scan_en          (scan_en),
-    .scan_in          (scan_in[11:8]),
-    .scan_out         (scan_out[11:8]),
+    .scan_in          (scan_in[14:10]),
+    .scan_out         (scan_out[14:10]),
     .smp_data         (smp_data[2]),
     .smp_valid        (smp_valid[2]),
     .smp_sync         (smp_sync[2]),
@@ -675,8 +675,8 @@ module otemanu_eq
     .rst_n            (carrier_rst_n[3]),
     .test_mode        (test_mode),
     .scan_en          (scan_en),
-    .scan_in          (scan_in[15:12]),
-    .scan_out         (scan_out[15:12]),
+    .scan_in          (scan_in[19:15]),
+    .scan_out         (scan_out[19:15]),
     .smp_data         (smp_data[3]),
     .smp_valid        (smp_valid[3]),
     .smp_sync         (smp_sync[3]),

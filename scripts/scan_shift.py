@@ -15,8 +15,8 @@ from check_common import finish  # noqa: E402
 
 import numpy as np  # noqa: E402
 
-CARRIER_CHAINS = 4
-TOP_CHAINS     = 20
+CARRIER_CHAINS = 5
+TOP_CHAINS     = 23
 CARRIERS       = 4
 SHIFT_INPUTS   = {"test_mode": "1'b1", "scan_en": "1'b1", "rst_n": "1'b1", "axi_aresetn": "1'b1"}
 

@@ -79,7 +79,7 @@ model = ["tb/sram_models.sv"]
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "registers are swapped for scan twins at the floorplan and stitched into four chains after placement"
+reason = "registers are swapped for scan twins at the floorplan and stitched into five chains after placement"
 
 # ------------------------------------------------------------------------------
 # Structure

@@ -134,7 +134,7 @@ reason = "scan_en is 0 in functional mode, so a partition's scan input reaches n
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "the top's own registers are swapped for scan twins at the floorplan and stitched into chains 16 to 19 after placement"
+reason = "the top's own registers are swapped for scan twins at the floorplan and stitched into chains 20 to 22 after placement"
 
 # ------------------------------------------------------------------------------
 # Decks

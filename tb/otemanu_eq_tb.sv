@@ -141,8 +141,8 @@ module otemanu_eq_tb;
   logic [1:0]  axi_rresp;
   logic        test_mode;
   logic        scan_en;
-  logic [19:0] scan_in;
-  logic [19:0] scan_out;
+  logic [22:0] scan_in;
+  logic [22:0] scan_out;
 
   otemanu_eq dut (
     .clk         (clk),

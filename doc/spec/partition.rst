@@ -53,9 +53,9 @@ belongs to the unit named in the last column.
      - Scan shift enable, opens every clock gate
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 4
+     - 5
      - inner
-     - Scan chains 0 to 3, stitched by the flow (``scan_out`` is 0 in RTL)
+     - Scan chains 0 to 4, stitched by the flow (``scan_out`` is 0 in RTL)
    * - ``smp_data``
      - in
      - 32

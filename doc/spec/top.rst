@@ -25,8 +25,8 @@ inactive at the top.
 ~~~~~~~~~~~
 
 The top's ports are listed below. Carrier c uses ``smp<c>_*``, ``sym<c>_*``
-and scan chains 4c to 4c+3. Chains 16 to 19 belong to the top's own
-registers and are stitched by the flow, so ``scan_out[19:16]`` is tied low in
+and scan chains 5c to 5c+4. Chains 20 to 22 belong to the top's own
+registers and are stitched by the flow, so ``scan_out[22:20]`` is tied low in
 the RTL.
 
 .. list-table::
@@ -116,7 +116,7 @@ the RTL.
      - Scan shift enable, also the test enable of every clock gate
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 20
+     - 23
      - ``clk``
      - Scan chains
 

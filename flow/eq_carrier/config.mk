@@ -92,7 +92,8 @@ export PLACE_DENSITY          = 0.60
 # partition's CI run, so it is off and repair is left to the resizer.
 export GPL_TIMING_DRIVEN      = 0
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_SCRIPTS)/scan_stitch.tcl
-export SCAN_CHAINS            = 4
+export SCAN_CHAINS            = 5
+export SCAN_END_ON_RESET       = 1
 export POST_DETAIL_PLACE_TCL  = $(FLOW_SCRIPTS)/place_repair.tcl
 export TNS_END_PERCENT        = 100
 export SETUP_REPAIR_MARGIN    = 0.05

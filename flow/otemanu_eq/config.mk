@@ -107,8 +107,8 @@ export PRE_GLOBAL_PLACE_TCL   = $(FLOW_SCRIPTS)/top_global_place.tcl
 # placer's congestion estimate overflows over most of the die and its
 # routability mode diverges. It is off until the top is routed.
 export GPL_ROUTABILITY_DRIVEN = 0
-export SCAN_CHAINS            = 4
-export SCAN_FIRST_PORT        = 16
+export SCAN_CHAINS            = 3
+export SCAN_FIRST_PORT        = 20
 export SCAN_CUT               = x
 export SCAN_ORDER_BY_CLOCK    = 1
 export SCAN_END_ON_RESET      = 1
@@ -148,22 +148,23 @@ export ECO_CLOCK_SLEW       = 0.15
 # than the kit's rule TM2.bR allows to a strap of 5 um or wider (run 31).
 export ECO_SPACING_TCL      = $(FLOW_SCRIPTS)/eco_spacing.tcl
 
-# Scan stitching after placement joins the first register of chain 16
+# Scan stitching after placement joins the first register of chain 20
 # straight to its port, after the flow has buffered the ports.
-export ECO_BUFFER_INPUTS    = scan_in[16]
+export ECO_BUFFER_INPUTS    = scan_in[20]
 
 # Hold pads on the AXI inputs, where sign-off missed hold in shift mode
 # (run 25), and test_mode free while slew and capacitance are repaired.
-# scan_in[16] feeds a clk_axi register first, clocked 1.1 ns after its port
-# budget's reference. In run 26 sign-off read its hold at -0.815 ns (func,
-# slow) and -0.313 ns (func, fast), and its setup at +3.928 ns. A delay cell
+# The top's first chain (scan_in[20], scan_in[16] before run 32) begins on
+# a clk_axi register, clocked 1.1 ns after its port budget's reference. In
+# run 26 sign-off read its hold at -0.815 ns (func, slow) and -0.313 ns
+# (func, fast), and its setup at +3.928 ns. A delay cell
 # adds about 0.65 ns at the slow corner and 0.27 ns at the fast one, so
 # three pads should leave about 0.5 ns of hold and 1.9 ns of setup. The
 # ECO's own two-corner session reads this setup short (-1.452 ns with four
 # pads), since it mixes the corners' clk_axi latency.
 export ECO_HOLD_PADS        = axi_awvalid:2 axi_awaddr*:2 axi_wvalid:2 axi_wdata*:2 \
                               axi_wstrb*:2 axi_bready:2 axi_arvalid:2 axi_araddr*:2 axi_rready:2 \
-                              scan_in[16]:3
+                              scan_in[20]:3
 export ECO_DESIGN_FREE_PORTS = test_mode:0
 
 # The partitions' clock pins are sinks whose insertion delay the tree

@@ -20,7 +20,7 @@
   wire [31:0] axi_rdata;
   // Not every bench reads these
   /* verilator lint_off UNUSEDSIGNAL */
-  wire [19:0] scan_out;
+  wire [22:0] scan_out;
   wire [3:0]  sym_valid;
   wire [31:0] sym_data [4];
   /* verilator lint_on UNUSEDSIGNAL */
@@ -30,7 +30,7 @@
     .rst_n       (rst_n),
     .test_mode   (1'b0),
     .scan_en     (1'b0),
-    .scan_in     (20'h0),
+    .scan_in     (23'h0),
     .scan_out    (scan_out),
     .smp0_data   (32'h0), .smp0_valid (1'b0), .smp0_sync (1'b0),
     .smp1_data   (32'h0), .smp1_valid (1'b0), .smp1_sync (1'b0),

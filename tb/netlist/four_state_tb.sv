@@ -9,7 +9,7 @@ module four_state_tb;
   localparam realtime HALF_PERIOD  = 4.2385ns;
   localparam int      RESET_CYCLES = 32;
   localparam int      CHECK_FROM   = 8;
-  localparam int      CONTROLS     = 34;
+  localparam int      CONTROLS     = 37;
 
   // Both resets low from time 0, which Icarus takes as a falling edge
   logic rst_n = 1'b0;
