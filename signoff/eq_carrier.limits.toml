@@ -28,3 +28,8 @@ name           = ["clk_shift"]
 modes          = ["shift"]
 period_ns      = 40.0
 uncertainty_ns = [0.05, 0.25]
+
+# outline at 52% starting utilization, fixed at RTL freeze (1,985.28 x 1,254.96 um)
+[[goal]]
+figure = "die_area_um2"
+max    = 2491500

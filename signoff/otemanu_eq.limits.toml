@@ -71,3 +71,8 @@ max    = 16384
 [[goal]]
 figure = "bench_window_cycles"
 max    = 98304
+
+# outline of the strip with its partitions at 52%, fixed at RTL freeze (9,349.92 x 1,285.20 um)
+[[goal]]
+figure = "die_area_um2"
+max    = 12016600
