@@ -6,20 +6,25 @@
 SHELL      := /bin/bash
 ROOT       := $(CURDIR)
 BUILD      := $(ROOT)/build/flow
-NUM_CORES  ?= 8
+# Thread counts of each level's flow and sign-off, fixed so that a run
+# repeats exactly. Together they fill the 15 cores when both levels run side
+# by side.
+CARRIER_CORES ?= 8
+TOP_CORES     ?= 7
 FLOW_HOME  ?= /opt/orfs/flow
 PDK_ROOT   ?= /opt/pdk
 export TMPDIR ?= /tmp
 
-ORFS       := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(NUM_CORES) FLOW_VARIANT=base
+# The flow's own Makefile runs its steps one at a time, also under make -j.
+ORFS       := $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_VARIANT=base
 
 CARRIER_WORK    := $(BUILD)/eq_carrier
 CARRIER_RESULTS := $(CARRIER_WORK)/results/ihp-sg13g2/eq_carrier/base
-CARRIER_FLOW    := $(ORFS) DESIGN_CONFIG=$(ROOT)/flow/eq_carrier/config.mk WORK_HOME=$(CARRIER_WORK)
+CARRIER_FLOW    := $(ORFS) NUM_CORES=$(CARRIER_CORES) DESIGN_CONFIG=$(ROOT)/flow/eq_carrier/config.mk WORK_HOME=$(CARRIER_WORK)
 
 TOP_WORK        := $(BUILD)/otemanu_eq
 TOP_RESULTS     := $(TOP_WORK)/results/ihp-sg13g2/otemanu_eq/base
-TOP_FLOW        := $(ORFS) DESIGN_CONFIG=$(ROOT)/flow/otemanu_eq/config.mk WORK_HOME=$(TOP_WORK) \
+TOP_FLOW        := $(ORFS) NUM_CORES=$(TOP_CORES) DESIGN_CONFIG=$(ROOT)/flow/otemanu_eq/config.mk WORK_HOME=$(TOP_WORK) \
                    CARRIER_RESULTS=$(CARRIER_RESULTS)
 
 STDCELL_TYP := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
@@ -29,7 +34,7 @@ SRAM_LEF    := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
         synth-carrier floorplan-carrier place-carrier cts-carrier route-carrier gds-carrier eco-carrier \
         views-carrier final-views-carrier \
         spef-carrier synth-top floorplan-top drop-points place-top cts-top route-top gds-top eco-top merge-top spef-top \
-        check-floorplan signoff clean-flow
+        check-floorplan signoff signoff-carrier signoff-top clean-flow
 
 all: place
 
@@ -258,9 +263,16 @@ ci:
 	NUM_CORES=$(CI_CORES) bash flow/ci.sh
 
 # Both levels to GDS, the views of the routed partition, then every
-# sign-off run and own check, with a tally on the last line.
-signoff: final-views-carrier spef-carrier spef-top
-	bash flow/signoff.sh
+# sign-off run and own check, with a tally on the last line. Under make -j2
+# the partition's sign-off runs while the top's layout stages do.
+signoff-carrier: final-views-carrier spef-carrier
+	bash flow/signoff.sh carrier $(CARRIER_CORES)
+
+signoff-top: spef-top signoff-carrier
+	bash flow/signoff.sh top $(TOP_CORES)
+
+signoff: signoff-carrier signoff-top
+	bash flow/signoff.sh own $(CARRIER_CORES)
 
 clean-flow:
 	rm -rf $(BUILD)/eq_carrier $(BUILD)/otemanu_eq

@@ -45,7 +45,7 @@ step carrier_function signoff run signoff/eq_carrier.toml --only lock,design --o
 # Partition through placement
 # ------------------------------------------------------------------------------
 
-step carrier_flow make --no-print-directory ci-flow NUM_CORES=${NUM_CORES:-6}
+step carrier_flow make --no-print-directory ci-flow CARRIER_CORES=${NUM_CORES:-6}
 step floorplan_check_fails floorplan_rejects_bad_input
 step carrier_early signoff run signoff/eq_carrier.toml --early $carrier_results/3_place.odb --out $out/carrier_early
 
@@ -53,7 +53,7 @@ step carrier_early signoff run signoff/eq_carrier.toml --early $carrier_results/
 # Top synthesis
 # ------------------------------------------------------------------------------
 
-step top_synthesis make --no-print-directory synth-top TOP_VIEWS=3_place NUM_CORES=${NUM_CORES:-6}
+step top_synthesis make --no-print-directory synth-top TOP_VIEWS=3_place CARRIER_CORES=${NUM_CORES:-6} TOP_CORES=${NUM_CORES:-6}
 step top_early signoff run signoff/otemanu_eq.toml --early $top_results/1_2_yosys.v --out $out/top_early
 
 # ------------------------------------------------------------------------------

@@ -6,29 +6,57 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
+part=${1:?"usage: signoff.sh carrier|top|own CORES"}
+cores=${2:?"usage: signoff.sh carrier|top|own CORES"}
 out=build/signoff_steps
 mkdir -p "$out"
 source flow/steps.sh
 
+# Each part leaves its tally in $out/PART.tally, and the last part adds them
+# up, so that a failed sign-off run does not stop the runs after it.
+case $part in
+  carrier)
+    step carrier_signoff signoff run signoff/eq_carrier.toml -j "$cores"
+    ;;
+  top)
+    step top_signoff signoff run signoff/otemanu_eq.toml -j "$cores"
+    ;;
+  own)
+    step scan_shift python3 scripts/scan_shift.py
+    step four_state python3 scripts/four_state.py
+    step mbist_netlist python3 scripts/mbist_netlist.py
+    step solve_cycles_6 python3 scripts/solve_cycles_6.py
+    step flat_timing python3 scripts/flat_timing.py
+    step clock_metrics python3 scripts/clock_metrics.py
+    step ir_em python3 scripts/ir_em.py
+    ;;
+  *)
+    echo "signoff.sh: unknown part $part" >&2
+    exit 2
+    ;;
+esac
+echo "$passed $failed ${failures[*]}" > "$out/$part.tally"
+[ "$part" = own ] || exit 0
+
 # ------------------------------------------------------------------------------
-# Sign-off tool, partition first, since the top reads its run
+# Tally of all parts
 # ------------------------------------------------------------------------------
 
-step carrier_signoff signoff run signoff/eq_carrier.toml
-step top_signoff signoff run signoff/otemanu_eq.toml
-
-# ------------------------------------------------------------------------------
-# Own checks on the final netlists and layouts
-# ------------------------------------------------------------------------------
-
-step scan_shift python3 scripts/scan_shift.py
-step four_state python3 scripts/four_state.py
-step mbist_netlist python3 scripts/mbist_netlist.py
-step solve_cycles_6 python3 scripts/solve_cycles_6.py
-step flat_timing python3 scripts/flat_timing.py
-step clock_metrics python3 scripts/clock_metrics.py
-step ir_em python3 scripts/ir_em.py
-
-[ ${#failures[@]} -eq 0 ] || echo "failed: ${failures[*]}"
-echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+total_passed=0
+total_failed=0
+all_failures=()
+for name in carrier top own; do
+  if [ ! -f "$out/$name.tally" ]; then
+    echo "no tally of the $name part"
+    total_failed=$((total_failed + 1))
+    all_failures+=("$name")
+    continue
+  fi
+  read -r part_passed part_failed part_failures < "$out/$name.tally"
+  total_passed=$((total_passed + part_passed))
+  total_failed=$((total_failed + part_failed))
+  all_failures+=(${part_failures:-})
+done
+[ ${#all_failures[@]} -eq 0 ] || echo "failed: ${all_failures[*]}"
+echo "$total_passed passed, $total_failed failed"
+[ "$total_failed" -eq 0 ]
