@@ -86,6 +86,8 @@ OWN_SETTINGS = {
     "SCAN_END_ON_RESET":   {"place"},
     "SETUP_REPAIR_MARGIN": {"place"},
     "SIGNAL_TOP_LAYER":    {"route", "eco"},
+    "EDGE_GATE_DISTANCE":  {"route"},
+    "EDGE_DIODE_CELL":     {"route"},
 }
 
 

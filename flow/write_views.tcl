@@ -141,3 +141,49 @@ if {$corner eq "typ"} {
     puts "write_views: TopMetal1 obstruction kept, [llength $found] signal shapes, first [lindex $found 0]"
   }
 }
+
+# ------------------------------------------------------------------------------
+# Antenna areas
+# ------------------------------------------------------------------------------
+
+# Each pin gets the gate area and the diffusion of its net inside the
+# partition (flow/lef_antennas.py). Diffusion counts only where the net's
+# wire stays on the pin's layer or below, so an unrouted stage lists gates
+# alone and the top protects its own gates against the partition's outputs.
+proc net_top_level {net} {
+  set top 0
+  set it [odb::dbWirePathItr]
+  $it begin [$net getWire]
+  set path [odb::dbWirePath]
+  set shape [odb::dbWirePathShape]
+  while {[$it getNextPath $path]} {
+    set top [expr {max($top, [[$path cget -layer] getRoutingLevel])}]
+    while {[$it getNextShape $shape]} {
+      set top [expr {max($top, [[$shape cget -layer] getRoutingLevel])}]
+    }
+  }
+  return $top
+}
+
+if {$corner eq "typ"} {
+  set table $::env(OBJECTS_DIR)/$::env(DESIGN_NAME)_${stem}_pins.txt
+  set handle [open $table w]
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    set layer [[[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getTechLayer] getName]
+    if {[$net getWire] eq "NULL"} {
+      set joined -
+    } else {
+      set joined [expr {[net_top_level $net] <= [[$tech findLayer $layer] getRoutingLevel]}]
+    }
+    set items {}
+    foreach iterm [$net getITerms] {
+      lappend items [[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]/[$iterm getIoType]
+    }
+    puts $handle "[$bterm getName] [$bterm getIoType] $layer $joined [join $items]"
+  }
+  close $handle
+  puts [exec python3 $::env(FLOW_SCRIPTS)/lef_antennas.py --lef $lef --pins $table \
+    --cells $::env(SC_LEF) {*}[env_var_or_empty ADDITIONAL_LEFS]]
+}

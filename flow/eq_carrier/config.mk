@@ -80,7 +80,13 @@ export MAX_ROUTING_LAYER   = TopMetal1
 # From global routing on, signals end on Metal5 and TopMetal1 carries only
 # the supply straps (flow/signal_layers.tcl).
 export SIGNAL_TOP_LAYER     = Metal5
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/signal_layers.tcl
+
+# Before global routing, each input pin's first gate is brought within
+# EDGE_GATE_DISTANCE (um) of the pin and gets a diode beside it. The hook
+# sources flow/signal_layers.tcl first.
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/edge_antennas.tcl
+export EDGE_GATE_DISTANCE   = 25
+export EDGE_DIODE_CELL      = sg13g2_antennanp
 
 # ------------------------------------------------------------------------------
 # Placement
