@@ -21,13 +21,15 @@ while {[gets $tech_lef line] >= 0} {
 close $tech_lef
 
 # The kit's extraction rules are nominal. The slow corner is read with 12%
-# more capacitance and the fast corner with 12% less.
+# more capacitance and the fast corner with 12% less. Each adjust_rc scales
+# the extracted values, not the last adjusted ones: a factor of 0.88 / 1.12
+# gave the fast corner 0.786 times the nominal capacitance (run 31).
 proc extract {name} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   adjust_rc -cc_factor 1.12 -gndc_factor 1.12
   write_spef $::env(RESULTS_DIR)/${name}_slow.spef
-  adjust_rc -cc_factor [expr {0.88 / 1.12}] -gndc_factor [expr {0.88 / 1.12}]
+  adjust_rc -cc_factor 0.88 -gndc_factor 0.88
   write_spef $::env(RESULTS_DIR)/${name}_fast.spef
 }
 

@@ -158,6 +158,12 @@ proc has_reset {inst} {
 # way round the early launch only adds setup margin at the 40 ns shift period.
 set by_clock [expr {[info exists ::env(SCAN_ORDER_BY_CLOCK)] && $::env(SCAN_ORDER_BY_CLOCK)}]
 
+# Registers on one clock net, which becomes one tree, follow each other in
+# their chain. A link between two trees was the cause of nearly every scan
+# hold buffer in the partition of run 31 (1,489 of 1,495 repaired links),
+# since the trees' arrivals differ by about 0.13 ns at the fast corner.
+set by_clock_net [expr {[info exists ::env(SCAN_GROUP_BY_CLOCK_NET)] && $::env(SCAN_GROUP_BY_CLOCK_NET)}]
+
 # A chain that ends on a register with a reset shows a known scan_out after
 # reset.
 set end_on_reset [expr {[info exists ::env(SCAN_END_ON_RESET)] && $::env(SCAN_END_ON_RESET)}]
@@ -198,6 +204,23 @@ for {set chain 0} {$chain < $chains} {incr chain} {
       }
     }
     set order [concat $generated $rest]
+  }
+
+  # Each clock net's registers keep their order along the bands, and the
+  # nets follow in the order of their first register.
+  if {$by_clock_net} {
+    set rank {}
+    set ranked {}
+    foreach entry $order {
+      set net [[[lindex $entry 2] findITerm CLK] getNet]
+      if {![dict exists $rank $net]} { dict set rank $net [dict size $rank] }
+      lappend ranked [list {*}$entry [dict get $rank $net]]
+    }
+    set order {}
+    foreach entry [lsort -integer -index 3 $ranked] {
+      lappend order [lrange $entry 0 2]
+    }
+    puts "scan_stitch: chain $chain runs through [dict size $rank] clock nets"
   }
 
   if {$end_on_reset} {

@@ -60,6 +60,11 @@ FLOW_STAGE = {
     "merge":     {"final"},
 }
 
+# scripts that the Makefile runs inside a stage
+MAKE_FILES = {
+    "eco": ["flow/extract.tcl"],
+}
+
 # project settings that the flow doesn't know
 OWN_SETTINGS = {
     "FLOW_SDC":        {"cts", "eco"},
@@ -84,6 +89,7 @@ OWN_SETTINGS = {
     "SCAN_CUT":        {"place"},
     "SCAN_ORDER_BY_CLOCK": {"place"},
     "SCAN_END_ON_RESET":   {"place"},
+    "SCAN_GROUP_BY_CLOCK_NET": {"place"},
     "SETUP_REPAIR_MARGIN": {"place"},
     "SIGNAL_TOP_LAYER":    {"route", "eco"},
     "EDGE_GATE_DISTANCE":  {"route"},
@@ -193,6 +199,9 @@ def inputs(config, work, stage):
     if stage == "floorplan":
         path = os.path.join(work, "outline.mk")
         items["outline"] = digest(path) if os.path.isfile(path) else "missing"
+
+    for path in MAKE_FILES.get(stage, []):
+        items["file " + path] = digest(os.path.join(ROOT, path))
 
     for name in UPSTREAM[stage]:
         path = os.path.join(results, name)

@@ -100,6 +100,7 @@ export GPL_TIMING_DRIVEN      = 0
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export SCAN_CHAINS            = 5
 export SCAN_END_ON_RESET       = 1
+export SCAN_GROUP_BY_CLOCK_NET = 1
 export POST_DETAIL_PLACE_TCL  = $(FLOW_SCRIPTS)/place_repair.tcl
 export TNS_END_PERCENT        = 100
 export SETUP_REPAIR_MARGIN    = 0.05
@@ -110,6 +111,11 @@ export SETUP_REPAIR_MARGIN    = 0.05
 
 export FLOW_SDC = $(FLOW_SCRIPTS)/eq_carrier/func.sdc
 include $(FLOW_SCRIPTS)/backend.mk
+
+# The tree builder took sg13g2_buf_16 for all 2,360 clock buffers of run 31,
+# 5.9 points of the core's utilization, where a leaf drives at most eight
+# clock pins within 60 um.
+export CTS_BUF_LIST = sg13g2_buf_4 sg13g2_buf_8
 
 # The stages before the ECO estimate wires with the platform's RC, which
 # gives Metal5 half the capacitance that extraction finds: run 21 read
