@@ -257,7 +257,14 @@ if {[info exists ::env(ECO_HOLD_PADS)] && !$sizing_only} {
     foreach port $ports {
       set name [get_property $port full_name]
       set net [[$block findBTerm $name] getNet]
-      set loads [$net getITerms]
+
+      # Antenna diodes stay on the port's net and do not count as loads.
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {![string match "sg13g2_antenna*" [[[$iterm getInst] getMaster] getName]]} {
+          lappend loads $iterm
+        }
+      }
       if {[llength $loads] == 0} {
         puts "eco: input $name has no load, no pad"
         continue
@@ -270,7 +277,10 @@ if {[info exists ::env(ECO_HOLD_PADS)] && !$sizing_only} {
       for {set index 1} {$index <= $count} {incr index} {
         set sinks {}
         foreach iterm [$net getITerms] {
-          if {[$iterm isInputSignal]} { lappend sinks $iterm }
+          if {[$iterm isInputSignal] &&
+              ![string match "sg13g2_antenna*" [[[$iterm getInst] getMaster] getName]]} {
+            lappend sinks $iterm
+          }
         }
         set pad [odb::dbInst_create $block $delay_master "eco_hold_pad_[$net getId]_$index"]
         $pad setLocation {*}$location

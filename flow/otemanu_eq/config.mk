@@ -162,9 +162,11 @@ export ECO_BUFFER_INPUTS    = scan_in[20]
 # three pads should leave about 0.5 ns of hold and 1.9 ns of setup. The
 # ECO's own two-corner session reads this setup short (-1.452 ns with four
 # pads), since it mixes the corners' clk_axi latency.
+# rst_n reaches the core reset's synchronizer u_core_sync.stage1_n with
+# +0.014 ns of hold in shift mode at the fast corner (sign-off, run 31).
 export ECO_HOLD_PADS        = axi_awvalid:2 axi_awaddr*:2 axi_wvalid:2 axi_wdata*:2 \
                               axi_wstrb*:2 axi_bready:2 axi_arvalid:2 axi_araddr*:2 axi_rready:2 \
-                              scan_in[20]:3
+                              scan_in[20]:3 rst_n:1
 export ECO_DESIGN_FREE_PORTS = test_mode:0
 
 # The partitions' clock pins are sinks whose insertion delay the tree
