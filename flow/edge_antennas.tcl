@@ -129,10 +129,15 @@ foreach bterm $inputs {
   incr count
 }
 
+# The diodes are padded, so that they spread along the edge. Unpadded, 8 of
+# them joined the port buffers and hold pads of the smp inputs in a column
+# 10 um wide, and global routing ended with 2 overflows on Metal3 there
+# (run 32).
 global_connect
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+set_placement_padding -masters $::env(EDGE_DIODE_CELL) -left 3 -right 3
 detailed_placement
 check_placement -verbose
 
