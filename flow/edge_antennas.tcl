@@ -5,6 +5,13 @@
 
 source $::env(FLOW_SCRIPTS)/signal_layers.tcl
 
+# The 34 sample inputs enter the 16 um wide placeable gap between the north
+# SRAMs on Metal2, with their port buffers, hold cells and now a diode each.
+# With the floorplan's derating of 0.65 and 0.50, global routing left 2 to
+# 4 overflows there (run 32), so the partition routes with 5 points less.
+set_global_routing_layer_adjustment Metal2 0.60
+set_global_routing_layer_adjustment Metal3 0.45
+
 # The top's wires join an input pin's net only at the pin, so a gate of the
 # partition collects their charge through the pin. Each input therefore gets
 # its first gate within EDGE_GATE_DISTANCE of the pin and a diode beside
@@ -129,15 +136,10 @@ foreach bterm $inputs {
   incr count
 }
 
-# The diodes are padded, so that they spread along the edge. Unpadded, 8 of
-# them joined the port buffers and hold pads of the smp inputs in a column
-# 10 um wide, and global routing ended with 2 overflows on Metal3 there
-# (run 32).
 global_connect
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-set_placement_padding -masters $::env(EDGE_DIODE_CELL) -left 3 -right 3
 detailed_placement
 check_placement -verbose
 
