@@ -183,6 +183,42 @@ registers count through their netlists. Utilization is the standard-cell
 area, fill, decap and tap cells aside, over the core area less the macros
 and their halos.
 
+The skew that the top's tree must hold is set at the partition's ports. The
+partition's data ports (all but ``clk``, ``test_mode`` and ``scan_en``) carry
+minimum input and output delays of -0.3 ns, counted from the mean clock
+arrival at its registers, and the partition repairs hold against them in its
+own run. Its inputs therefore hold for a launching top register clocked up to
+0.3 ns before that mean, and its outputs for a capturing top register clocked
+up to 0.3 ns after it. A path between two partitions crosses an output budget
+and an input budget, so it is allowed the sum. Skew of the other sign costs
+setup slack only, which the partition's maximum port delays cover with 60% of
+the period outside it.
+
+The port skew of a path is the clock arrival of its capturing register less
+that of its launching register, with a partition register taken at the mean
+arrival of its partition's registers, as the port delays are. It is measured
+flat at the top, at both corners, on every path that joins two flip-flops
+through a partition's data pin. The bounds are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - Port path
+     - Partition pins
+     - Largest port skew
+   * - Top register to or from a partition register
+     - 1
+     - 0.3 ns
+   * - Partition register to a register of another partition
+     - 2
+     - 0.6 ns
+
+The spread of the core clock over all registers of the chip is reported with
+the other clock figures and has no bound of its own. Registers that share no
+port path can be clocked as far apart as the flat setup and hold analysis
+allows.
+
 5. Resets
 =========
 
