@@ -83,9 +83,11 @@ export SIGNAL_TOP_LAYER     = Metal5
 
 # Before global routing, each input pin's first gate is brought within
 # EDGE_GATE_DISTANCE (um) of the pin and gets a diode beside it. The hook
-# sources flow/signal_layers.tcl first.
+# sources flow/signal_layers.tcl first. Within 25 um, the 34 sample inputs'
+# port buffers, hold cells and diodes crowded the mouth of the gap between
+# the north SRAMs, and the global route after repair failed there (run 32).
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/edge_antennas.tcl
-export EDGE_GATE_DISTANCE   = 25
+export EDGE_GATE_DISTANCE   = 80
 export EDGE_DIODE_CELL      = sg13g2_antennanp
 
 # ------------------------------------------------------------------------------
