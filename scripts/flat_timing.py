@@ -16,14 +16,15 @@ from pathlib import Path
 
 from check_common import Failure, finish, need
 
-ROOT          = Path(__file__).resolve().parents[1]
-PLATFORM      = Path("/opt/orfs/flow/platforms/ihp-sg13g2")
-SRAM_LIBERTY  = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2/libs.ref/sg13g2_sram/lib"
-PARTITION_DIR = ROOT / "build/flow/eq_carrier/results/ihp-sg13g2/eq_carrier/eco"
-TOP_DIR       = ROOT / "build/flow/otemanu_eq/results/ihp-sg13g2/otemanu_eq/eco"
-OUTPUT_DIR    = ROOT / "build/closure/flat_timing"
-SESSION_TCL   = Path(__file__).resolve().with_suffix(".tcl")
-FLAT_SDC      = {"func": Path(__file__).resolve().with_name("flat_timing_func.sdc")}
+ROOT           = Path(__file__).resolve().parents[1]
+PLATFORM       = Path("/opt/orfs/flow/platforms/ihp-sg13g2")
+SRAM_LIBERTY   = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2/libs.ref/sg13g2_sram/lib"
+PARTITION_DIR  = ROOT / "build/flow/eq_carrier/results/ihp-sg13g2/eq_carrier/eco"
+TOP_DIR        = ROOT / "build/flow/otemanu_eq/results/ihp-sg13g2/otemanu_eq/eco"
+OUTPUT_DIR     = ROOT / "build/closure/flat_timing"
+SESSION_TCL    = Path(__file__).resolve().with_suffix(".tcl")
+FLAT_SDC       = {"func": Path(__file__).resolve().with_name("flat_timing_func.sdc")}
+REFERENCE_CASE = ROOT / "tests/cases/flat_timing_reference"
 
 CORNERS = {
     "slow": ("sg13g2_stdcell_slow_1p08V_125C.lib", "slow_1p08V_125C"),
@@ -220,6 +221,16 @@ def session(args, netlists, spef, sdc_dir, top, partitions, mode, corner, script
             if len(fields) != 3:
                 raise Failure(f"unparsed line in {name}.log: {line}")
             results[f"worst_{fields[1]}"] = fields[2]
+        elif line.startswith("REFERENCE "):
+            fields = line.split()
+            if len(fields) != 5:
+                raise Failure(f"unparsed line in {name}.log: {line}")
+            try:
+                top_mean, all_mean = float(fields[3]), float(fields[4])
+            except ValueError:
+                raise Failure(f"unparsed value in {name}.log: {line}")
+            results[f"reference_{fields[1]}"] = (f"{fields[2]}, mean {top_mean:.4f} ns over the top, "
+                                                 f"{all_mean:.4f} ns over all")
     return name, results
 
 
@@ -307,6 +318,8 @@ def main():
             print(f"FIGURE {key} {value:.0f}" if unit != "ns" else f"FIGURE {key} {value:.4f}")
         if "worst_port_hold" in results:
             print(f"# {name}: worst sample or ready port {results['worst_port_hold']}")
+        for key in sorted(key for key in results if key.startswith("reference_")):
+            print(f"# {name}: {key[len('reference_'):]} port delays from {results[key]}")
         misses += found
     return finish("flat_timing", misses, f"{args.level}, {len(outcomes)} sessions, reports in {args.output}")
 
@@ -316,7 +329,7 @@ def main():
 # ------------------------------------------------------------------------------
 
 def self_test(args):
-    """Four bad inputs at the partition level, each of which must fail."""
+    """Four bad inputs at the partition level and one at the top, each of which must fail."""
     output = Path(args.output) / "self_test"
     output.mkdir(parents=True, exist_ok=True)
     partition = Path(args.partition)
@@ -356,6 +369,16 @@ def self_test(args):
                   text, count=1, flags=re.M)
     (bad_def / "6_final.def").write_text(text)
 
+    # A top with no register of its own, where the helper's pick would fall
+    # inside a partition. The SPEF files are copied after the netlists so
+    # that none is older.
+    reference = output / "no_top_register"
+    for level in ("top", "partition"):
+        folder = reference / level
+        folder.mkdir(parents=True, exist_ok=True)
+        for name in ("6_final.v", "6_final.def", "6_final_fast.spef"):
+            shutil.copy(need(REFERENCE_CASE / level / name, "self-test file"), folder / name)
+
     stale = output / "stale_fast.spef"
     stale.write_text("*SPEF \"IEEE 1481-1998\"\n")
     os.utime(stale, (0, 0))
@@ -371,6 +394,10 @@ def self_test(args):
         ("a DEF diode on a pin that the netlist lacks", 2, "no pin no_such_cell/A",
          [item for item in common if item != netlist and item != "--partition-netlist"]
          + ["--partition", str(bad_def), "--output", str(output / "bad_def_run")]),
+        ("a top with no register on its clock", 2, "reaches no register of the top",
+         [sys.executable, __file__, "--top", str(reference / "top"), "--partition", str(reference / "partition"),
+          "--modes", "shift", "--corners", "fast", "--timeout", str(args.timeout),
+          "--output", str(output / "no_top_register_run")]),
     ]
     passed = True
     for label, expected, symptom, command in cases:
