@@ -55,30 +55,43 @@ if {$::forwarded_clock_buffer eq ""} {
 # them with unbuffered wires of 2 mm, whose delay shrinks less than the
 # cells' at the fast corner, so their sample inputs needed 0.4 ns of hold
 # buffers in the north strip, which overflowed there (run 20).
+# Top placement legalizes a few registers into the channels between the
+# partitions. The tree builder reached one of them, 2 mm from the middle
+# region, with a single-sink wire of 1.6 mm and 0.27 ns of clock slew at
+# the slow corner (run 31). Every sink farther than CTS_BUF_DISTANCE from
+# the middle region is therefore taken off as well, for a branch from the
+# nearest trunk buffer.
 # These sinks are taken off the clock net here, and top_cts_post.tcl gives
 # them buffered trunks through the rows of the middle region, the edge
 # strips and the channels.
-set block [ord::get_db_block]
+set block     [ord::get_db_block]
 set clock_net [[$block findBTerm clk] getNet]
-set limit [[[$block findInst u_carrier0] getBBox] xMin]
+set limit     [[[$block findInst u_carrier0] getBBox] xMin]
+set middle_x0 [[[$block findInst u_carrier1] getBBox] xMax]
+set middle_x1 [[[$block findInst u_carrier2] getBBox] xMin]
+set reach     [expr {$::env(CTS_BUF_DISTANCE) * [$block getDbUnitsPerMicron]}]
 set ::trunk_groups [dict create]
 foreach group {west u_carrier0 u_carrier3} {
   set net [odb::dbNet_create $block "clk_trunk_$group"]
   $net setSigType CLOCK
   dict set ::trunk_groups $group [$net getName]
 }
+set branch [odb::dbNet_create $block clk_branch]
+$branch setSigType CLOCK
 foreach iterm [$clock_net getITerms] {
   set inst [$iterm getInst]
   lassign [$inst getLocation] x y
   if {$x < $limit} {
-    set group west
+    set net [$block findNet [dict get $::trunk_groups west]]
   } elseif {[$inst getName] in {u_carrier0 u_carrier3}} {
-    set group [$inst getName]
+    set net [$block findNet [dict get $::trunk_groups [$inst getName]]]
+  } elseif {![string match u_carrier* [$inst getName]] && ($x < $middle_x0 - $reach || $x > $middle_x1 + $reach)} {
+    set net $branch
   } else {
     continue
   }
   $iterm disconnect
-  $iterm connect [$block findNet [dict get $::trunk_groups $group]]
+  $iterm connect $net
 }
 dict for {group name} $::trunk_groups {
   set count [llength [[$block findNet $name] getITerms]]
@@ -86,4 +99,9 @@ dict for {group name} $::trunk_groups {
     error "top_cts: no core clock sink for the trunk $group"
   }
   puts "top_cts: $count sinks of $group taken off [$clock_net getName]"
+}
+set count [llength [$branch getITerms]]
+puts "top_cts: $count sinks out of the middle region's reach taken off [$clock_net getName]"
+if {$count == 0} {
+  odb::dbNet_destroy $branch
 }

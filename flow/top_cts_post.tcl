@@ -140,6 +140,58 @@ while {[llength $level] > 8} {
 foreach item $level {
   move_load [lindex $item 2] [dict get $ends west]
 }
+
+# Sinks out of the middle region's reach: a branch from the nearest trunk
+# buffer, at most eight sinks each, through the nearer edge strip when it
+# must cross a partition. The balance loop pads each branch after its first
+# buffer.
+set branches [dict create]
+set far_net  [$block findNet clk_branch]
+if {$far_net ne "NULL"} {
+  set taps {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^clktrunk_(west|south|u_carrier0|u_carrier3)_\d+$} [$inst getName]]} { lappend taps $inst }
+  }
+  set tapped [dict create]
+  foreach iterm [$far_net getITerms] {
+    lassign [[$iterm getInst] getLocation] x y
+    set nearest ""
+    foreach tap $taps {
+      lassign [$tap getLocation] tx ty
+      set distance [expr {abs($tx - $x) + abs($ty - $y)}]
+      if {$nearest eq "" || $distance < $shortest} {
+        set nearest  $tap
+        set shortest $distance
+      }
+    }
+    dict lappend tapped [$nearest getName] [list $y $x $iterm]
+  }
+  dict for {name members} $tapped {
+    set tap [$block findInst $name]
+    lassign [$tap getLocation] tx ty
+    set members [lsort -integer -index 0 $members]
+    for {set i 0} {$i < [llength $members]} {incr i 8} {
+      set chunk [lrange $members $i [expr {$i + 7}]]
+      lassign [centre $chunk] cy cx
+      set group "branch[dict size $branches]"
+      set first [clock_buffer $group $tx $ty [[$tap findITerm X] getNet]]
+      if {abs($cx - $tx) > $::trunk_step} {
+        set via_north [expr {abs($ty - $north_y) + abs($cy - $north_y)}]
+        set via_south [expr {abs($ty - $south_y) + abs($cy - $south_y)}]
+        set strip_y   [expr {$via_north < $via_south ? $north_y : $south_y}]
+        set points [list [list $tx $ty] [list $tx $strip_y] [list $cx $strip_y] [list $cx $cy]]
+      } else {
+        set points [list [list $tx $ty] [list $tx $cy] [list $cx $cy]]
+      }
+      set end [trunk $group $first $points]
+      foreach member $chunk {
+        move_load [lindex $member 2] $end
+      }
+      dict set branches $group [$end getName]
+      puts "top_cts_post: $group from $name, [llength $chunk] sinks"
+    }
+  }
+}
 dict for {group name} $::trunk_groups {
   if {[$block findNet $name] ne "NULL"} {
     error "top_cts_post: $name still has loads"
@@ -161,12 +213,13 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # The trunks are balanced at the slow corner against the sinks that the tree
-# builder balanced: the west region against the other core registers, the
-# outer partitions' clock pins against the inner ones'. The trunks to the
-# outer partitions are longer than the tree's own latency to the inner ones
-# (run 22: 3.25 against 0.99 ns), so the tree builder's part is delayed as a
-# whole by buffers between the clock port and its roots while any trunk is
-# late, and a trunk that is early gets buffers after its first one.
+# builder balanced: the west region and each branch against the other core
+# registers, the outer partitions' clock pins against the inner ones'. The
+# trunks to the outer partitions are longer than the tree's own latency to
+# the inner ones (run 22: 3.25 against 0.99 ns), so the tree builder's part
+# is delayed as a whole by buffers between the clock port and its roots
+# while any trunk is late, and a trunk that is early gets buffers after its
+# first one.
 proc mean_arrival {pins} {
   set sum 0.0
   set n 0
@@ -180,10 +233,21 @@ proc mean_arrival {pins} {
   return [expr {$sum / $n}]
 }
 
+set branch_pins [dict create]
+set far_names   {}
+dict for {group name} $branches {
+  set pins [get_pins -of_objects [get_nets $name] -filter "direction == input"]
+  dict set branch_pins $group $pins
+  foreach pin $pins {
+    lappend far_names [get_full_name $pin]
+  }
+}
+
 set limit [$carrier0 xMin]
 set west_pins {}
 set core_pins {}
 foreach pin [all_registers -clock clk_core -clock_pins] {
+  if {[get_full_name $pin] in $far_names} continue
   set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
   lassign [$inst getLocation] x y
   if {$x < $limit} { lappend west_pins $pin } else { lappend core_pins $pin }
@@ -194,10 +258,13 @@ set checks [list \
   west       $west_pins                $core_pins \
   u_carrier0 [get_pins u_carrier0/clk] $inner_pins \
   u_carrier3 [get_pins u_carrier3/clk] $inner_pins]
+dict for {group pins} $branch_pins {
+  lappend checks $group $pins $core_pins
+}
 
-# the pad point of each trunk: the output net of its first buffer
+# the pad point of each trunk and branch: the output net of its first buffer
 set pad_net [dict create]
-foreach group {west u_carrier0 u_carrier3} {
+foreach group [concat {west u_carrier0 u_carrier3} [dict keys $branches]] {
   set first ""
   foreach inst [$block getInsts] {
     if {[regexp "^clktrunk_${group}_(\\d+)$" [$inst getName] -> index] && ($first eq "" || $index < $first)} {
