@@ -207,3 +207,81 @@ in the specification and the reference model before its RTL was written.
        cover, delay and enable are copied together only if its commit bit is
        set, and the bit is then cleared.
      - ``mask_rewrite``
+
+4. Findings from the layout runs
+================================
+
+Runs 26 to 31 were read for misses that the sign-off runs do not judge. The
+findings that changed the design are listed below. The last column names the
+run and check that cover each fix; run 32 is the first built with all of
+them, and its record gives what it has shown so far.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 14
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - The partition's abstract carried no antenna values, so nets across
+       its edge were judged neither by the top's antenna repair nor by
+       sign-off. A stricter copy of the kit's antenna deck found cumulative
+       ratios up to 9,676 on run 31's top.
+     - High
+     - Each partition input has its first gate within 80 um of the pin and
+       an antenna diode beside it, placed before routing. The abstract
+       lists each pin's gate area, and its diffusion only where the net
+       stays on the pin's layer or below.
+     - Run 32, the kit's antenna deck on the merged top GDS
+   * - L2
+     - Four scan chains per partition left the top's own registers no chain
+       count within 10% of the mean.
+     - Medium
+     - Five chains per partition and three top chains, all 23 within 2.1%
+       of their mean.
+     - Run 32, ``scripts/scan_shift.py``
+   * - L3
+     - Partition chains ended on registers without a reset, so eight
+       ``scan_out`` bits were unknown after reset.
+     - Low
+     - Every chain ends on a register with a reset.
+     - Run 32, ``scripts/four_state.py``
+   * - L4
+     - The partition's clock tree was built of ``sg13g2_buf_16`` alone, 5.9
+       points of utilization, and scan links between registers of
+       different clock trees took 1,489 hold cells.
+     - Medium
+     - The tree is built of ``sg13g2_buf_4`` and ``sg13g2_buf_8``, and each
+       clock net's registers are kept together in their scan chain.
+     - Run 32, ``flow/area_breakdown.tcl`` and ``scripts/clock_metrics.py``
+   * - L5
+     - The fast-corner parasitics carried 0.786 times the nominal
+       capacitance instead of 0.88, so the ECO rounds and flat timing read
+       fast-corner delays short.
+     - Medium
+     - The fast corner is scaled from the extracted values.
+     - Run 32, flat timing against sign-off
+   * - L6
+     - ``rst_n`` reached the core reset synchronizer with 14 ps of hold in
+       shift mode at the fast corner, the top's worst hold.
+     - Low
+     - One hold pad after the port buffer of ``rst_n``.
+     - Run 32, top sign-off
+   * - L7
+     - The clock skew bound of 0.3 ns was applied to the whole 9.35 mm
+       strip, where it does not bind.
+     - Low
+     - The bound applies to each path through a partition's data pin, at
+       the partition's mean clock arrival, as the port delays count it.
+     - ``scripts/clock_metrics.py`` on run 31 and run 32
+   * - L8
+     - A top register placed in the channel between two partitions stayed on
+       the core clock net, on a 1.6 mm single-sink wire, and was buffered
+       after the tree, which made it the latest clock pin by 0.3 ns.
+     - Low
+     - Core-clock sinks outside the middle region hang on the nearest trunk
+       buffer through a branch that is balanced to the core registers' mean.
+     - Run 32, ``scripts/clock_metrics.py``
