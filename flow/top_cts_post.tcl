@@ -243,11 +243,23 @@ dict for {group name} $branches {
   }
 }
 
+# all_registers -clock clk_core also returns the registers of clk_axi, which
+# is generated from it, at their clk_axi arrival after the divider. In a
+# stage on run 31's placement those 129 registers, all in the west region,
+# read 1.3 ns later than its 93 core clock registers, whose mean they raised
+# to the target while those registers stayed 0.8 ns early. They are left
+# out of every mean.
+set axi_pins [dict create]
+foreach pin [all_registers -clock clk_axi -clock_pins] {
+  dict set axi_pins [get_full_name $pin] 1
+}
+
 set limit [$carrier0 xMin]
 set west_pins {}
 set core_pins {}
 foreach pin [all_registers -clock clk_core -clock_pins] {
-  if {[get_full_name $pin] in $far_names} continue
+  set name [get_full_name $pin]
+  if {$name in $far_names || [dict exists $axi_pins $name]} continue
   set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
   lassign [$inst getLocation] x y
   if {$x < $limit} { lappend west_pins $pin } else { lappend core_pins $pin }
