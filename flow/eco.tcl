@@ -77,11 +77,7 @@ foreach inst [$block getInsts] {
 # The incremental global route starts from the routed layout, and gives the
 # repair parasitics for the nets that it changes.
 remove_fillers
-source $::env(FASTROUTE_TCL)
-# the signal layers of global routing, where a level sets its own
-if {[info exists ::env(PRE_GLOBAL_ROUTE_TCL)] && $::env(PRE_GLOBAL_ROUTE_TCL) ne ""} {
-  source $::env(PRE_GLOBAL_ROUTE_TCL)
-}
+source $::env(FLOW_SCRIPTS)/eco_layers.tcl
 global_route -start_incremental
 
 # ------------------------------------------------------------------------------

@@ -112,10 +112,7 @@ foreach inst [$block getInsts] {
 }
 
 remove_fillers
-source $::env(FASTROUTE_TCL)
-if {[info exists ::env(PRE_GLOBAL_ROUTE_TCL)] && $::env(PRE_GLOBAL_ROUTE_TCL) ne ""} {
-  source $::env(PRE_GLOBAL_ROUTE_TCL)
-}
+source $::env(FLOW_SCRIPTS)/eco_layers.tcl
 global_route -start_incremental
 
 # After the edits every net is estimated from placement with the fitted RC,

@@ -94,6 +94,7 @@ OWN_SETTINGS = {
     "SIGNAL_TOP_LAYER":    {"route", "eco"},
     "EDGE_GATE_DISTANCE":  {"route"},
     "EDGE_DIODE_CELL":     {"route"},
+    "ECO_LAYER_ADJUSTMENTS": {"eco"},
 }
 
 

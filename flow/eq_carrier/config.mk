@@ -90,6 +90,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/edge_antennas.tcl
 export EDGE_GATE_DISTANCE   = 80
 export EDGE_DIODE_CELL      = sg13g2_antennanp
 
+# The ECO rounds' incremental global routes keep the route hook's derating
+# (flow/eco_layers.tcl).
+export ECO_LAYER_ADJUSTMENTS = Metal2 0.60 Metal3 0.45
+
 # ------------------------------------------------------------------------------
 # Placement
 # ------------------------------------------------------------------------------
