@@ -394,7 +394,9 @@ if {$sizing_only} {
   foreach {port value} $held {
     set_case_analysis $value [get_ports $port]
   }
-  repair_timing -setup -setup_margin 0.1 -repair_tns 100 -verbose
+  # Removing a buffer merges two routed nets, and in run 32 the incremental
+  # global route then stopped on the merged route (GRT-0703).
+  repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffer_removal -verbose
   repair_timing -hold -hold_margin 0.06 -verbose
 }
 summary repaired
