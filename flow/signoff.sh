@@ -29,6 +29,7 @@ case $part in
     step flat_timing python3 scripts/flat_timing.py
     step clock_metrics python3 scripts/clock_metrics.py
     step ir_em python3 scripts/ir_em.py
+    step antenna_deck python3 scripts/antenna_deck.py --threads "$cores" --timeout 21600
     ;;
   *)
     echo "signoff.sh: unknown part $part" >&2
