@@ -29,46 +29,34 @@ partition after its three ECO rounds (run 30) is in
 
 ## Status
 
-Both levels are **signed off**: the partition's whole sign-off run and
-the top's each end in SIGNOFF PASS (run 31, figures in `runs/signoff.csv`
-and `runs/31_signoff_both_levels.rst`). Open items of the specification
-that sign-off does not judge remain, measured by the project's own checks
-and listed in `signoff/pending`: the top's scan chain balance, 8 `scan_out`
-bits unknown after reset, the top's core clock skew (1.520 ns against
-0.3 ns), the partition's utilization (64.69% against 62%) and flat
-timing's shift-mode hold from `rst_n` (-0.060 ns). Antennas of the nets
-that cross a partition's edge are not seen by the flow or by sign-off's
-antenna check; a stricter copy of the kit's antenna deck, which counts no
-diode that only a higher metal joins, gives 306 markers over a ratio of
-220 (up to 9,676) on run 31's top GDS, and no diodes were added there
-(run 31 record, section 6).
+The design is **not signed off** at this commit. The RTL changed after
+run 31: five scan chains per partition and three top chains (commit
+`d2d5b20`), for the chain balance that `scripts/scan_shift.py` missed on
+run 30's netlists. Run 31's layouts passed both levels' whole sign-off
+runs (SIGNOFF PASS, `runs/31_signoff_both_levels.rst`, figures in
+`runs/signoff.csv`), but they hold the earlier RTL and no longer match.
 
-Both levels were rebuilt from an empty build folder in run 26 (flow of
-commits `de9f67d` to `99a1e8b`, RTL of `6880dfd`). Run 28 built the top
-again with the partitions moved clear of the top's TopMetal1 power straps
-(commit `a40244d`), run 29 added a third ECO round on the top (commit
-`b4ee47b`), and run 30 a third ECO round on the partition (commit
-`5e036af`). The RTL is frozen at commit `7241bb6` (see RTL freeze below).
-
-Run 31 closed both levels. The testbench gained its own SRAM models with
-stuck-at cells and the run `mbist_fault` (commit `3362f3e`), which
-catches the partition's mutant 10 and brings its mutant check to the bar
-(26 of 30); the partition's whole run on run 30's layout then passed. The
-top's first drc (the kit's main rules) found one TopMetal2 wire 4.4 um
-from a 12 um strap, against the kit's 5.0 um wide-line rule TM2.bR, which
-the router's LEF does not carry; a fourth ECO round on the top
-(`flow/eco_spacing.tcl`, commit `f15e093`) routes such wires again, and
-the top's whole run on that layout passed, drc, lvs and levels among its
-30 checks.
+Run 32 rebuilds both levels from an empty build folder with
+`make -j2 signoff`, with the fixes of the Otemanu-EQ Design Review,
+section 4: antenna diodes at the partition's inputs and antenna areas in
+its abstract, the new scan chains ending on registers with a reset, a
+partition clock tree of smaller buffers with scan chains grouped by clock
+net, fast-corner parasitics at 0.88 of nominal, a hold pad on `rst_n`, and
+a top clock tree that balances its west region and channel registers to
+the core mean. Its record, `runs/32_clean_rebuild.rst`, gives each stage's
+wall time and figures and how far the run has come; the build resumes
+from its content-hashed stages. Until it ends in SIGNOFF PASS at both
+levels with every own check passing, each miss stands in
+`signoff/pending`.
 
 Figures below come from run 26 unless a row names another run, and each
-names the run record in `runs/` that made it. Run 31's sign-off runs were
-made with the files of commit `3362f3e` (partition) and `f15e093` (top);
-its own checks with those of the commit that records run 31. Run 30's
-sign-off and own checks were made with the files of commit `5e036af`,
-run 29's with those of commit `b4ee47b` and the merged RTL guard of
-`7241bb6`. The sign-off runs of run 26 were made with the configuration
-of commit `57931b5`.
+names the run record in `runs/` that made it. Rows from runs 26 to 31
+describe the layouts of the RTL before commit `d2d5b20`. Run 31's sign-off
+runs were made with the files of commit `3362f3e` (partition) and
+`f15e093` (top), run 30's with those of commit `5e036af`, run 29's with
+those of commit `b4ee47b` and the merged RTL guard of `7241bb6`, and the
+sign-off runs of run 26 with the configuration of commit `57931b5`. Run
+32's figures come from the flow of the commits that its record names.
 
 The table compares the specification's targets with the measured figures.
 
@@ -118,20 +106,19 @@ a layer without shapes (run 31 record, section 5).
 
 ### RTL freeze
 
-The RTL is frozen at commit `7241bb6`. Its last change guards the
-assertions of `fir`, `sym_out` and `stat_accum`, which fired before the
-first reset from random starts and failed the top's gatesim (run 29 record).
-No open item calls for another RTL change: the partition's setup miss was
-a matter of layout (closed by its third ECO round in run 30), the
-partition's mutant bar was met by a testbench run (run 31), and the
-surviving mutants change no output in the
-testbench's runs, and in further scenarios only outputs that the interface
-leaves open (Otemanu-EQ Chip Testbench, section 8). At 52% utilization the partition's
-outline is 1,985.28 x 1,254.96 um, with a core of 1,975.68 x 1,247.40 um
-for 944,815 um2 of cells with scan (`flow/outline.py` on the frozen RTL's
-netlist, written to the build's `outline.mk`), and the die is
-9,349.92 x 1,285.20 um (run 22). From here on, an RTL change needs a
-reason from a report, a review or a failing test, given in its commit.
+The RTL was frozen at commit `7241bb6`. One change followed, with its
+reason in its commit: commit `d2d5b20` widens the scan ports to five
+chains per partition (`scan_in[4:0]` and `scan_out[4:0]` on `eq_carrier`)
+and three top chains (`scan_in[22:0]` and `scan_out[22:0]` on
+`otemanu_eq`), since `scripts/scan_shift.py` found that four chains per
+partition leave the top's own registers no chain count within 10% of the
+mean. At 52% utilization the partition's outline is 1,985.28 x 1,254.96 um,
+with a core of 1,975.68 x 1,247.40 um for 944,822 um2 of cells with scan
+(`flow/outline.py` on run 32's netlist, written to the build's
+`outline.mk`; 944,815 um2 on the frozen RTL), and the die is
+9,349.92 x 1,285.20 um (run 22). Both outlines are now goals of the
+locked limits (`die_area_um2`). An RTL change needs a reason from a
+report, a review or a failing test, given in its commit.
 
 Open items stand in `signoff/pending` with their figures and causes.
 
@@ -179,8 +166,11 @@ in 19 minutes with no other run on the machine, and a clean clone of
 `7cb6ee3` (the flat timing script with the antenna diodes) in 17 minutes.
 A clean clone of `1f5c81c` (run 31's records, twelve bench runs) ended
 `7 passed, 0 failed` in 23 minutes with CI held to 8 cores beside a
-KLayout job, and a clean clone of `7b3907d` (the last change before this
-line) in about 15 minutes with no other run on the machine.
+KLayout job, and a clean clone of `7b3907d` in about 15 minutes with no
+other run on the machine. A clean clone of `a01a55f` (the new scan
+chains, edge diodes and clock tree changes) ended `7 passed, 0 failed` in
+27 minutes with CI held to 6 cores while both levels of run 32 routed on
+the other 9, which is no measure of its time alone.
 Other targets:
 
 | Target | Result |
@@ -191,7 +181,7 @@ Other targets:
 | `make merge-top` | The top's final GDS merged again when the partition's final GDS changes, with no top layout stage run again |
 | `make spef-carrier`, `make spef-top` | Slow and fast corner SPEFs of each level's final layout (`flow/extract.tcl`) |
 | `make gds` | Both levels to GDS |
-| `make signoff` | Every level to GDS, both sign-off runs and the project's own checks (`flow/signoff.sh`; not yet run to the end in one piece) |
+| `make -j2 signoff` | Every level to GDS, both sign-off runs and the project's own checks (`flow/signoff.sh`), with a tally on the last line; under `-j2` the partition's sign-off runs beside the top's layout stages. Each level's flow runs at a fixed thread count (`CARRIER_CORES` 8, `TOP_CORES` 7) |
 
 `build/` holds every result and is rebuilt from the committed files. A flow
 stage runs again only when the content of its inputs changes
