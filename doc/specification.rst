@@ -267,6 +267,36 @@ The partition outline is computed from the first synthesis at a utilization
 of 52%, defined as standard-cell area over the core area less macros and
 their halos. The figures of each run are in the run records.
 
+The flow adds cells after synthesis, and the final utilization of the
+partition may not exceed 62%. The allowance below is counted by kind of
+cell in points of the fixed outline's free core area.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Kind of cell
+     - Points
+   * - Synthesized logic with scan registers, ties and clock gates
+     - 52.4
+   * - Clock tree of ``sg13g2_buf_4`` and ``sg13g2_buf_8``, with its dummy
+       loads and delay buffers
+     - 3.7
+   * - Design-rule buffers (fanout limit of 8, wire length, slew)
+     - 2.9
+   * - Hold cells, with scan chains grouped by clock net
+     - 1.3
+   * - Antenna diodes, port buffers, setup and ECO buffers
+     - 0.5
+   * - Margin
+     - 1.2
+   * - Ceiling
+     - 62.0
+
+The synthesized logic reads 52.4 points rather than 52, mostly because the
+flow places about 650 tie cells more than the outline predicts. The
+figures are those of run 32's partition (60.8% in all).
+
 7. Power grid
 =============
 

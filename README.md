@@ -24,8 +24,9 @@ does not show), die
 9,350 x 1,285 um: the four `eq_carrier` partitions (light blue, R0, R0, MY,
 MY), the middle region with the solver's logic and its two SRAMs, the west
 and east end regions, and the port buffers in the edge strips. The routed
-partition after its three ECO rounds (run 30) is in
-`doc/images/eq_carrier_route.png`. Both are drawn by `flow/picture.py`.*
+partition of run 32 after its three ECO rounds, with the current RTL,
+is in `doc/images/eq_carrier_route.png`. Both are drawn by
+`flow/picture.py`.*
 
 ## Status
 
@@ -68,21 +69,21 @@ The table compares the specification's targets with the measured figures.
 | Partition sign-off, whole run | SIGNOFF PASS | run 31: SIGNOFF PASS, 28 checks passed (mutants 26 of 30 with `mbist_fault`), figures recorded; run 30: OPEN on mutants alone (25 of 30); run 28, on run 26's layout: OPEN on slack (-0.561 ns), mutants and record | 31, 30, 28 |
 | Solve latency, four carriers | 16,384 cycles | 11,495 cycles (12,743 at six users) | bench on `8443b10`, `scripts/solve_cycles_6.py` |
 | Window solved and equalized | 98,304 cycles | 61,287 cycles | bench on `8443b10` |
-| Partition utilization | 52% | 52.4% at floorplan, 64.69% after the three ECO rounds (64.55% after two) | 04, 30 (`scripts/clock_metrics.py`) |
-| Clock insertion and skew | | partition 2.539 ns slow, 1.090 ns fast, skew 0.403 / 0.173 ns; top core clock 5.303 ns slow, skew 1.520 / 0.764 ns (missed, bar 0.3 ns; 1.117 / 0.571 ns in run 26, the latest pin now being the register that the top's third ECO round buffered); top `clk_axi` skew 0.043 ns slow | 30 (`scripts/clock_metrics.py`) |
+| Partition utilization | 52% at the floorplan, at most 62% | run 32: 60.78% after its three ECO rounds (clock tree 3.66 points, hold cells 1.31); runs 30 and 31: 64.69% (missed) | 32, 30 (`scripts/clock_metrics.py`, `flow/area_breakdown.tcl`) |
+| Clock insertion and skew | port skew 0.3 ns between a top and a partition register (Otemanu-EQ Specification, section 4) | run 32 partition: 2.886 ns slow, 1.197 ns fast, skew 0.670 / 0.276 ns; run 31 top: port skew 0.608 ns slow (missed, register-bus paths from `u_reg_bridge` into `u_carrier0`), 0.285 ns fast, whole-chip spread 1.520 / 0.763 ns (a figure without a bound) | 32, 31 (`scripts/clock_metrics.py`) |
 | Testbench on RTL, coverage, mutants | every run passes; 90% lines and branches; bars 26 of 30 and 14 of 20 | 12 of 12 runs pass; coverage 99.2% / 98.5% (top), 98.5% / 97.6% (partition); top mutants 27 of 30 and 17 of 20; partition 26 of 30 and 18 of 20 (25 of 30 before `mbist_fault`, run 30) | 31, Otemanu-EQ Chip Testbench |
 | Die outline | strip of about 7:1 | 9,349.92 x 1,285.20 um (7.28:1) | 22 |
 | Partition size | about 18,000 cells (limit 54,000) | 51,314 cells | 01 |
 | Top's own size | about 14,000 cells (limit 42,000) | 40,083 cells | solver pipelining, `8443b10` |
-| Detailed route and antennas | no violation | 0 routing and 0 antenna violations at both levels after the last ECO round, no partition signal on TopMetal1; the top's second round left 6 violations in run 28, which its third round removes | 26, 29 |
+| Detailed route and antennas | no violation | run 32 partition: 0 routing and 0 antenna violations after its three ECO rounds, 254 edge diodes at its inputs; run 32 top: 2 shorts on TopMetal1 after detailed route, ECO rounds running; runs 26 to 31: 0 and 0 at both levels after the last ECO round. The kit's antenna deck on a merged top GDS (`scripts/antenna_deck.py`) has not yet finished on any layout; sign-off's antenna check cannot see metal inside a partition | 32, 26, 29 |
 | Top global route | no overflow | 0 (19,579 in run 17, 406 in run 20) | 22 |
-| Scan chains within 10% of their mean | every chain | every chain of both final netlists shifts; partition 2,240 to 2,241; the top's own 1,313 against a mean of 2,055 (missed; no chain count meets it) | 30 (`scripts/scan_shift.py`) |
-| Control outputs known after reset | none unknown | 8 `scan_out` bits unknown after reset on the final netlists (missed) | 30 (`scripts/four_state.py`) |
+| Scan chains within 10% of their mean | every chain | run 32 stitches five partition chains of 1,792 to 1,793 and three top chains (RTL of `d2d5b20`), not yet shifted; run 30: partition 2,240 to 2,241, the top's own 1,313 against a mean of 2,055 (missed with four partition chains) | 32, 30 (`scripts/scan_shift.py`) |
+| Control outputs known after reset | none unknown | 8 `scan_out` bits unknown after reset on run 30's final netlists (missed); run 32's chains end on registers with a reset, not yet run | 30 (`scripts/four_state.py`) |
 | Memory BIST on the netlist | every memory | 18 of 18 pass on the final netlists | 30 (`scripts/mbist_netlist.py`) |
 | Static IR drop per rail at 1.25 x peak power | 2% (24 mV) | the two levels together at 1.25 x: VDD 4.50 mV, VSS 4.26 mV, now with each partition's 56.76 mW drawn through the top's grid (1.33 mV in run 30 without it; 27.2 mV on VDD in run 26, before the partitions cleared the top's straps); sign-off's own figure passes at both levels (partition 0.065%, top 0.265%) | 31 (`scripts/ir_em.py`) |
 | Supply current density at that current | 70% of the LEF's DC limit | at most 42.0% (top VDD), partition at most 34.1%; earlier runs' top figures were judged with the partition's shapes and do not stand (run 31 record, section 5) | 31 (`scripts/ir_em.py`) |
 | Top sign-off timing, extracted | met | met in every mode and corner, setup +0.225 ns, hold +0.014 ns (runs 29 to 31); run 26: hold -0.815 ns from `scan_in[16]` | 31, 29, 26 |
-| Flat timing across both levels (slow setup, fast hold, both modes) | met | setup +0.141 ns, hold +0.005 ns in functional mode; -0.060 ns in shift mode from `rst_n` to `u_core_sync.stage1_n` (missed); `smp*` and `sym*_ready` hold +0.226 ns; recovery and removal met; 4 drivers without parasitics (bound 100; 237 before the script made the antenna diodes) | 31, 30 (`scripts/flat_timing.py`) |
+| Flat timing across both levels (slow setup, fast hold, both modes) | met | on run 31's layouts with the port delays referenced to the top's own registers, as sign-off does: met in every session, setup +0.117 ns, functional hold +0.054 ns, shift hold from `rst_n` +0.006 ns (-0.060 ns with the old reference); 4 drivers without parasitics (bound 100) | 31 (`scripts/flat_timing.py`) |
 | Solve and window goals at the top's sign-off | 16,384 and 98,304 cycles | 11,495 and 61,287 cycles, goals pass | 30 |
 | Sign-off in every mode and corner | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels, whole runs with `--record` (partition 28 checks, top 30); the top's drc on the kit's main rules, the partition's with the extra rules too | 31 |
 
