@@ -50,6 +50,12 @@ from its content-hashed stages. Until it ends in SIGNOFF PASS at both
 levels with every own check passing, each miss stands in
 `signoff/pending`.
 
+Sign-off's antenna check reads each partition as its LEF abstract and
+cannot count the metal inside a partition that a net across its edge
+joins. That item stands open as a `tool:` row (`hardened_antennas`), and
+the kit's own antenna deck on the merged top GDS, run by
+`scripts/antenna_deck.py` as a step of `make signoff`, stands in for it.
+
 Figures below come from run 26 unless a row names another run, and each
 names the run record in `runs/` that made it. Rows from runs 26 to 31
 describe the layouts of the RTL before commit `d2d5b20`. Run 31's sign-off
