@@ -242,3 +242,109 @@ clock tree stage; the final hold cells are 0.98 points fewer than in run
 31. The tree's skew rose from 0.403 to 0.670 ns at the slow corner, which
 sign-off's timing of every path judges; the specification bounds only the
 port skew at the top.
+
+5. Partition sign-off
+=====================
+
+The partition's whole sign-off run (``make signoff-carrier``, 8 cores)
+started at 12:05 UTC on the final layout, with the configuration of commit
+``848af61``. The clone had no ``../shared`` then, so its lock check read
+N/A; ``--only lock`` with the lock in place passed (2 of 2). By 12:21 it
+had printed:
+
+.. code-block:: text
+
+   PASS  design       14 of 14 items passed, 4 s
+   PASS  size         2 of 2 items passed, 69 s
+   PASS  structure    7 of 7 items passed, 85 s
+   PASS  crossings    2 of 2 items passed, 199 s
+   PASS  placement    3 of 3 items passed, 275 s
+   PASS  equiv        6 of 6 items passed, 291 s
+   FAIL  electrical   17 of 19 items passed, 362 s
+           fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_smpbuf1.u_macro/A_DOUT[30] 64.48 fF (at most 64)
+           fail capacitance/shift/slow_1p08V_125C: 1 pins over; worst u_smpbuf1.u_macro/A_DOUT[30] 64.48 fF (at most 64)
+   PASS  parasitics   3 of 3 items passed, 363 s
+   PASS  slack        42 of 42 items passed, 386 s
+   PASS  corners      12 of 12 items passed, 397 s
+   PASS  grid         7 of 7 items passed, 430 s
+   PASS  bench        15 of 15 items passed, 459 s
+   PASS  exceptions   3 of 3 items passed, 745 s
+   PASS  constrained  19 of 19 items passed, 746 s
+   PASS  clocks       10 of 10 items passed, 747 s
+   PASS  antenna      1 of 1 items passed, 755 s
+   PASS  sdc          20 of 20 items passed, 759 s
+   PASS  coverage     3 of 3 items passed, 781 s
+   PASS  macros       11 of 11 items passed, 871 s
+
+The run cannot end in SIGNOFF PASS: one SRAM data output drives 0.48 fF
+over its pin's limit. The ECO rounds repair the capacitance of cells they
+can size or buffer, and none of them buffers a macro output. Sign-off's
+slack, read from its reports:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Mode, corner
+     - Setup (ns)
+     - Hold (ns)
+     - Run 31
+   * - func, slow
+     - +0.022
+     - +0.229
+     - setup +0.141
+   * - func, fast
+     - +1.967
+     - +0.035
+     - hold +0.060
+   * - shift, slow
+     - +7.958
+     - +0.229
+     -
+   * - shift, fast
+     - +12.961
+     - +0.035
+     -
+
+Both are met, but below run 31's margins. The worst setup path is an SRAM
+read, from ``u_smpbuf1.u_macro`` to ``u_mbist_engine.smpbuf1_q[54]`` (the
+first ECO round read that SRAM's read slack at -0.133 ns); the worst hold
+is the port path from ``sym_ready`` to ``u_sym_out.sym_credits[0]``. The
+rest of the run (lvs, gatesim, mutants, drc) was still running when this
+record was written.
+
+6. Own checks on the partition
+==============================
+
+On the final partition of run 32, ``scripts/scan_shift.py --level
+eq_carrier`` passes: five chains of 1,792 to 1,793 registers, all 8,961
+scan registers on chains. ``scripts/clock_metrics.py --level partition``
+passes: utilization 60.78%, 63,863 cells, insertion 2.886 ns slow and
+1.197 ns fast, skew 0.670 and 0.276 ns. The checks that need the top
+(four_state, mbist_netlist, solve_cycles_6, flat_timing, the top's clock
+metrics, ir_em and antenna_deck) wait for the top's final layout.
+
+7. Not run and open
+===================
+
+* The top's first ECO round was running when this record was written
+  (its base layout's final report and GDS at 12:12 UTC); its sign-off,
+  the own checks at the top and the kit's antenna deck on its merged GDS
+  have not run. The run resumes from its stages with ``make -j2 signoff`` at the
+  commit that records it.
+* The partition's margins fall short of run 31's (setup +0.022 against
+  +0.141 ns, hold +0.035 against +0.060 ns), and one SRAM output is over
+  its capacitance limit; both need another ECO step on the routed
+  partition.
+* In the top's two-corner clock tree session, hold from
+  ``u_west_stage2.rst_out_n`` to ``u_axi_slave.state[0]`` reads worse
+  after the west region's padding; the ECO leaves ``clk_axi`` hold to
+  sign-off, which has not yet read it.
+* At the fast corner the top's west registers and its channel branch
+  arrive 0.13 to 0.16 ns after the core mean, since the balance loop works
+  at the slow corner.
+* The kit's antenna deck has not finished on any layout: on run 31's top
+  GDS with one thread it had passed its twelfth layer ratio after 66
+  minutes.
+* CI ran on clean clones while both levels of this run used the other
+  cores, so its 27 minutes are no measure of its time alone.

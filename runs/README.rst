@@ -321,6 +321,26 @@ produce the figure.
      - 0
      - 0
      - -
+   * - 32
+     - ``eq_carrier``
+     - rebuilt from an empty build folder, three ECO rounds, whole
+       sign-off running (slack met, electrical failed on one SRAM output)
+     - +0.022
+     - 0.000
+     - +0.035
+     - 0
+     - 0
+     - 1,004,187
+   * - 32
+     - ``otemanu_eq``
+     - rebuilt from an empty build folder, detailed route (2 shorts), ECO
+       rounds running
+     - -
+     - -
+     - -
+     - 0
+     - 2
+     - 721,580
 
 2. Records
 ==========
@@ -355,7 +375,8 @@ paths, with the partition's whole sign-off run and the top's on the merged
 GDS (30), and the stuck-cell BIST run that brings the partition's mutants
 to the bar, the partition's passing whole run, the top's fourth ECO round
 for the kit's TopMetal2 wide-line spacing and the top's passing whole run
-(31). ``runs/signoff.csv`` holds the main figures of both levels' whole
+(31), and both levels rebuilt from an empty build folder with the new scan
+chains and the design review's layout fixes (32). ``runs/signoff.csv`` holds the main figures of both levels' whole
 runs of run 31, as ``signoff run --record`` wrote them (the partition's
 equal those of run 30). Runs 23, 25, 26, 29, 30 and 31 give sign-off's slack (setup at the slow corner, hold
 at the worst corner). From run

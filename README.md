@@ -46,7 +46,11 @@ net, fast-corner parasitics at 0.88 of nominal, a hold pad on `rst_n`, and
 a top clock tree that balances its west region and channel registers to
 the core mean. Its record, `runs/32_clean_rebuild.rst`, gives each stage's
 wall time and figures and how far the run has come; the build resumes
-from its content-hashed stages. Until it ends in SIGNOFF PASS at both
+from its content-hashed stages. Its partition is through its ECO rounds
+at 60.78% utilization, and its whole sign-off run had passed slack
+(setup +0.022 ns, hold +0.035 ns) and failed one item of electrical, an
+SRAM output 0.48 fF over its 64 fF limit, with lvs, gatesim, mutants and
+drc still running; the top was in its ECO rounds. Until it ends in SIGNOFF PASS at both
 levels with every own check passing, each miss stands in
 `signoff/pending`.
 
