@@ -75,8 +75,8 @@ The table compares the specification's targets with the measured figures.
 |---|---|---|---|
 | Core clock, setup at placement (slow corner, OCV, uncertainty) | WNS no worse than -0.42 ns | partition -0.006 ns; top 0.000 ns on its own paths and at the partition pins, apart from `scan_en` into the partitions (-6.0 ns against the flow's bound only; sign-off holds it at 0) | 12, 17 |
 | Core clock after the clock tree | met | partition -0.112 / +0.050 ns; top setup -0.146 ns, hold -2.92 ns on `clk_axi` registers, read with both corners in one session (met with the fast corner alone in run 20) | 21, 22 |
-| Partition sign-off timing, extracted (slow setup, fast hold) | met | setup +0.141 ns, hold +0.060 ns after the third ECO round; -0.561 ns on 5 endpoints after the second, -1.134 ns on 46 endpoints after the first | 30, 26, 23 |
-| Partition sign-off, whole run | SIGNOFF PASS | run 31: SIGNOFF PASS, 28 checks passed (mutants 26 of 30 with `mbist_fault`), figures recorded; run 30: OPEN on mutants alone (25 of 30); run 28, on run 26's layout: OPEN on slack (-0.561 ns), mutants and record | 31, 30, 28 |
+| Partition sign-off timing, extracted (slow setup, fast hold) | met | run 32: setup +0.022 ns, hold +0.035 ns after its third ECO round; run 30: setup +0.141 ns, hold +0.060 ns after the third ECO round; -0.561 ns on 5 endpoints after the second, -1.134 ns on 46 endpoints after the first | 32, 30, 26, 23 |
+| Partition sign-off, whole run | SIGNOFF PASS | run 32 (current RTL): running, slack met, electrical failed on one SRAM output (64.48 fF against 64); run 31: SIGNOFF PASS, 28 checks passed (mutants 26 of 30 with `mbist_fault`), figures recorded; run 30: OPEN on mutants alone (25 of 30); run 28, on run 26's layout: OPEN on slack (-0.561 ns), mutants and record | 32, 31, 30, 28 |
 | Solve latency, four carriers | 16,384 cycles | 11,495 cycles (12,743 at six users) | bench on `8443b10`, `scripts/solve_cycles_6.py` |
 | Window solved and equalized | 98,304 cycles | 61,287 cycles | bench on `8443b10` |
 | Partition utilization | 52% at the floorplan, at most 62% | run 32: 60.78% after its three ECO rounds (clock tree 3.66 points, hold cells 1.31); runs 30 and 31: 64.69% (missed) | 32, 30 (`scripts/clock_metrics.py`, `flow/area_breakdown.tcl`) |
