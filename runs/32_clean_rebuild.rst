@@ -346,5 +346,6 @@ metrics, ir_em and antenna_deck) wait for the top's final layout.
 * The kit's antenna deck has not finished on any layout: on run 31's top
   GDS with one thread it had passed its twelfth layer ratio after 66
   minutes.
-* CI ran on clean clones while both levels of this run used the other
-  cores, so its 27 minutes are no measure of its time alone.
+* CI ran on clean clones while this run used the other cores (27 minutes
+  on ``a01a55f``, 37 on ``b6bffb3``, both 7 passed and 0 failed), which is
+  no measure of its time alone.

@@ -181,7 +181,11 @@ KLayout job, and a clean clone of `7b3907d` in about 15 minutes with no
 other run on the machine. A clean clone of `a01a55f` (the new scan
 chains, edge diodes and clock tree changes) ended `7 passed, 0 failed` in
 27 minutes with CI held to 6 cores while both levels of run 32 routed on
-the other 9, which is no measure of its time alone.
+the other 9, and a clean clone of `b6bffb3` (run 32's first records) in
+37 minutes on 6 cores beside the partition's sign-off run and the top's
+ECO round (21 threads on 15 cores); neither is a measure of its time
+alone, which was 15 to 20 minutes on an idle machine for the commits
+before them.
 Other targets:
 
 | Target | Result |
