@@ -275,8 +275,11 @@ had printed:
    PASS  sdc          20 of 20 items passed, 759 s
    PASS  coverage     3 of 3 items passed, 781 s
    PASS  macros       11 of 11 items passed, 871 s
+   PASS  routing      6 of 6 items passed, 1031 s
+   PASS  lvs          11 of 11 items passed, 1639 s
 
-The run cannot end in SIGNOFF PASS: one SRAM data output drives 0.48 fF
+The lines to ``macros`` were printed by 12:21 UTC, ``routing`` and ``lvs``
+by 12:47. The run cannot end in SIGNOFF PASS: one SRAM data output drives 0.48 fF
 over its pin's limit. The ECO rounds repair the capacitance of cells they
 can size or buffer, and none of them buffers a macro output. Sign-off's
 slack, read from its reports:
@@ -310,8 +313,8 @@ Both are met, but below run 31's margins. The worst setup path is an SRAM
 read, from ``u_smpbuf1.u_macro`` to ``u_mbist_engine.smpbuf1_q[54]`` (the
 first ECO round read that SRAM's read slack at -0.133 ns); the worst hold
 is the port path from ``sym_ready`` to ``u_sym_out.sym_credits[0]``. The
-rest of the run (lvs, gatesim, mutants, drc) was still running when this
-record was written.
+rest of the run (gatesim, mutants, drc) was still running when this record
+was written.
 
 6. Own checks on the partition
 ==============================
@@ -327,10 +330,13 @@ metrics, ir_em and antenna_deck) wait for the top's final layout.
 7. Not run and open
 ===================
 
-* The top's first ECO round was running when this record was written
-  (its base layout's final report and GDS at 12:12 UTC); its sign-off,
-  the own checks at the top and the kit's antenna deck on its merged GDS
-  have not run. The run resumes from its stages with ``make -j2 signoff`` at the
+* The top's ECO rounds were running when this record was written (its
+  base layout's final report and GDS at 12:12 UTC). The first round read
+  setup +0.277 ns and hold -4.422 ns (TNS -176.8) on the extracted layout
+  in its two-corner session, and its repair ended at setup -1.107 ns on one
+  endpoint and hold +0.062 ns, with ``clk_axi`` hold left to sign-off. The
+  top's sign-off, the own checks at the top and the kit's antenna deck on
+  its merged GDS have not run. The run resumes from its stages with ``make -j2 signoff`` at the
   commit that records it.
 * The partition's margins fall short of run 31's (setup +0.022 against
   +0.141 ns, hold +0.035 against +0.060 ns), and one SRAM output is over

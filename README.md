@@ -49,8 +49,9 @@ wall time and figures and how far the run has come; the build resumes
 from its content-hashed stages. Its partition is through its ECO rounds
 at 60.78% utilization, and its whole sign-off run had passed slack
 (setup +0.022 ns, hold +0.035 ns) and failed one item of electrical, an
-SRAM output 0.48 fF over its 64 fF limit, with lvs, gatesim, mutants and
-drc still running; the top was in its ECO rounds. Until it ends in SIGNOFF PASS at both
+SRAM output 0.48 fF over its 64 fF limit, and passed routing and lvs,
+with gatesim, mutants and drc still running; the top was in its ECO
+rounds. Until it ends in SIGNOFF PASS at both
 levels with every own check passing, each miss stands in
 `signoff/pending`.
 
