@@ -334,7 +334,10 @@ metrics, ir_em and antenna_deck) wait for the top's final layout.
   base layout's final report and GDS at 12:12 UTC). The first round read
   setup +0.277 ns and hold -4.422 ns (TNS -176.8) on the extracted layout
   in its two-corner session, and its repair ended at setup -1.107 ns on one
-  endpoint and hold +0.062 ns, with ``clk_axi`` hold left to sign-off. The
+  endpoint, ``u_axi_slave.txn_wdata[30]/SCD`` on ``clk_axi``, whose
+  latency that session mixes between the corners, and hold +0.062 ns,
+  with ``clk_axi`` hold left to sign-off. It placed 126 hold pads on
+  inputs, the one on ``rst_n`` among them. The
   top's sign-off, the own checks at the top and the kit's antenna deck on
   its merged GDS have not run. The run resumes from its stages with ``make -j2 signoff`` at the
   commit that records it.
