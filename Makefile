@@ -19,10 +19,12 @@ export TMPDIR ?= /tmp
 ORFS       := $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_VARIANT=base
 
 CARRIER_WORK    := $(BUILD)/eq_carrier
+CARRIER_CONFIG  := $(ROOT)/flow/eq_carrier/config.mk
 CARRIER_RESULTS := $(CARRIER_WORK)/results/ihp-sg13g2/eq_carrier/base
 CARRIER_FLOW    := $(ORFS) NUM_CORES=$(CARRIER_CORES) DESIGN_CONFIG=$(ROOT)/flow/eq_carrier/config.mk WORK_HOME=$(CARRIER_WORK)
 
 TOP_WORK        := $(BUILD)/otemanu_eq
+TOP_CONFIG      := $(ROOT)/flow/otemanu_eq/config.mk
 TOP_RESULTS     := $(TOP_WORK)/results/ihp-sg13g2/otemanu_eq/base
 TOP_FLOW        := $(ORFS) NUM_CORES=$(TOP_CORES) DESIGN_CONFIG=$(ROOT)/flow/otemanu_eq/config.mk WORK_HOME=$(TOP_WORK) \
                    CARRIER_RESULTS=$(CARRIER_RESULTS)
@@ -90,16 +92,27 @@ gds-carrier: route-carrier
 # layout and only sizes cells and swaps pins, which keeps every net's
 # extracted parasitics. A third round (ECO_FIX_TCL of each level, flow
 # variant eco, which the top and sign-off read) mends what the second left.
+#
+# Each round has a stamp of its own (flow/stage.py round), so that a change
+# to one round's script runs that round and the rounds after it.
+# eco_round: level's config, level's work folder, source folder, flow,
+# variant folder, script, log name, extract first (yes or no), arguments,
+# flow targets after the script
+define eco_round
+	{ action=check; if $(STAGE) round $$action $(1) $(2) $(notdir $(5)) $(3) $(6) $(9); then :; else \
+	  mkdir -p $(5) && \
+	  { [ "$(8)" != yes ] || $(4) run RUN_SCRIPT=$(ROOT)/flow/extract.tcl RUN_LOG_NAME_STEM=eco_extract \
+	    EXTRACT_ODB=$(3)/6_final.odb EXTRACT_NAME=eco_before; } && \
+	  $(4) run RUN_SCRIPT=$(ROOT)/flow/$(6) RUN_LOG_NAME_STEM=$(7) ECO_SOURCE=$(3) $(9) && \
+	  $(4) $(10) && \
+	  action=record && $(STAGE) round $$action $(1) $(2) $(notdir $(5)) $(3) $(6) $(9); fi; }
+endef
+
+# the first two rounds of each level: config, work folder, source folder,
+# flows of the two rounds, their variant folders
 define eco_rounds
-	mkdir -p $(4) $(5) && \
-	$(2) run RUN_SCRIPT=$(ROOT)/flow/extract.tcl RUN_LOG_NAME_STEM=eco_extract \
-	  EXTRACT_ODB=$(1)/6_final.odb EXTRACT_NAME=eco_before && \
-	$(2) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=eco ECO_SOURCE=$(1) && \
-	$(2) do-6_report && \
-	$(3) run RUN_SCRIPT=$(ROOT)/flow/extract.tcl RUN_LOG_NAME_STEM=eco_extract \
-	  EXTRACT_ODB=$(4)/6_final.odb EXTRACT_NAME=eco_before && \
-	$(3) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=eco ECO_SOURCE=$(4) ECO_SIZING_ONLY=1 && \
-	$(3) do-6_report do-gds
+	$(call eco_round,$(1),$(2),$(3),$(4),$(6),eco.tcl,eco,yes,,do-6_report) && \
+	$(call eco_round,$(1),$(2),$(6),$(5),$(7),eco.tcl,eco,yes,ECO_SIZING_ONLY=1,do-6_report do-gds)
 endef
 
 CARRIER_ECO      := $(CARRIER_WORK)/results/ihp-sg13g2/eq_carrier/eco
@@ -111,8 +124,8 @@ CARRIER_ECO2_FLOW := $(subst FLOW_VARIANT=base,FLOW_VARIANT=eco2,$(CARRIER_FLOW)
 # miss setup (flow/eco_buffer.tcl).
 eco-carrier: gds-carrier
 	@action=check; if $(CARRIER_STAGE) eco; then :; else \
-	  $(call eco_rounds,$(CARRIER_RESULTS),$(CARRIER_ECO1_FLOW),$(CARRIER_ECO2_FLOW),$(CARRIER_ECO)1,$(CARRIER_ECO)2) && \
-	  $(call eco_fix,$(CARRIER_ECO)2,$(CARRIER_ECO_FLOW),$(CARRIER_ECO),eco_buffer.tcl) && \
+	  $(call eco_rounds,$(CARRIER_CONFIG),$(CARRIER_WORK),$(CARRIER_RESULTS),$(CARRIER_ECO1_FLOW),$(CARRIER_ECO2_FLOW),$(CARRIER_ECO)1,$(CARRIER_ECO)2) && \
+	  $(call eco_round,$(CARRIER_CONFIG),$(CARRIER_WORK),$(CARRIER_ECO)2,$(CARRIER_ECO_FLOW),$(CARRIER_ECO),eco_buffer.tcl,eco_fix,yes,,do-6_report do-gds) && \
 	  action=record && $(CARRIER_STAGE) eco; fi
 
 # Parasitics of each level's final layout, one SPEF for the slow and one for
@@ -198,24 +211,10 @@ TOP_ECO3_FLOW := $(subst FLOW_VARIANT=base,FLOW_VARIANT=eco3,$(TOP_FLOW))
 
 eco-top: gds-top
 	@action=check; if $(TOP_STAGE) eco; then :; else \
-	  $(call eco_rounds,$(TOP_RESULTS),$(TOP_ECO1_FLOW),$(TOP_ECO2_FLOW),$(TOP_ECO)1,$(TOP_ECO)2) && \
-	  $(call eco_fix,$(TOP_ECO)2,$(TOP_ECO3_FLOW),$(TOP_ECO)3,eco_fix.tcl) && \
-	  $(call eco_route,$(TOP_ECO)3,$(TOP_ECO_FLOW),$(TOP_ECO),eco_spacing.tcl) && \
+	  $(call eco_rounds,$(TOP_CONFIG),$(TOP_WORK),$(TOP_RESULTS),$(TOP_ECO1_FLOW),$(TOP_ECO2_FLOW),$(TOP_ECO)1,$(TOP_ECO)2) && \
+	  $(call eco_round,$(TOP_CONFIG),$(TOP_WORK),$(TOP_ECO)2,$(TOP_ECO3_FLOW),$(TOP_ECO)3,eco_fix.tcl,eco_fix,yes,,do-6_report do-gds) && \
+	  $(call eco_round,$(TOP_CONFIG),$(TOP_WORK),$(TOP_ECO)3,$(TOP_ECO_FLOW),$(TOP_ECO),eco_spacing.tcl,eco_fix,no,,do-6_report do-gds) && \
 	  action=record && $(TOP_STAGE) eco; fi
-
-define eco_fix
-	mkdir -p $(3) && \
-	$(2) run RUN_SCRIPT=$(ROOT)/flow/extract.tcl RUN_LOG_NAME_STEM=eco_extract \
-	  EXTRACT_ODB=$(1)/6_final.odb EXTRACT_NAME=eco_before && \
-	$(call eco_route,$(1),$(2),$(3),$(4))
-endef
-
-# a round that reads no parasitics
-define eco_route
-	mkdir -p $(3) && \
-	$(2) run RUN_SCRIPT=$(ROOT)/flow/$(4) RUN_LOG_NAME_STEM=eco_fix ECO_SOURCE=$(1) && \
-	$(2) do-6_report do-gds
-endef
 
 # The top's final GDS holds the partition's, so it is merged again when the
 # partition's final GDS changes, without its layout stages (flow/stage.py).

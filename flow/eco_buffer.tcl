@@ -15,6 +15,11 @@
 # ECO_BUFFER_SLACK of setup slack at the slow corner, its output slew is
 # over ECO_BUFFER_SLEW, and it is no buffer itself. A buffer on such a path
 # whose slew is over the limit is sized up instead.
+#
+# The round also buffers each macro output whose extracted load is within
+# cap_margin of its limit, since the rounds before never buffer a macro's
+# output (run 32: u_smpbuf1.u_macro/A_DOUT[30] drove 64.48 fF against the
+# 64 fF of the SRAM's slow view).
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -89,6 +94,60 @@ foreach path $paths {
 puts "eco_buffer: [dict size $to_buffer] drivers to buffer, [llength $to_size] buffers to size"
 
 # ------------------------------------------------------------------------------
+# Macro outputs near their capacitance limit
+# ------------------------------------------------------------------------------
+
+# Fraction of the limit kept free. OpenSTA's own check counted no violation
+# at the 64.48 fF of run 32 (its comparison allows a small excess), so the
+# loads are compared here. On run 32's final layout five outputs of one SRAM
+# carried 60.6 to 64.5 fF.
+set cap_margin 0.05
+
+# Each macro's limit is the smallest max_capacitance of its slow view, in
+# the view's unit (pF).
+proc macro_cap_limit {master} {
+  foreach path $::env(ADDITIONAL_SLOW_LIBS) {
+    set handle [open $path]
+    set text [read $handle]
+    close $handle
+    if {![regexp "cell\\s*\\(\\s*\"?$master\"?\\s*\\)" $text]} continue
+    if {![regexp {capacitive_load_unit\s*\(\s*1\s*,\s*pf\s*\)} $text]} {
+      error "eco_buffer: $path does not give capacitance in pF"
+    }
+    set values {}
+    foreach {match value} [regexp -all -inline {max_capacitance\s*:\s*([0-9.eE+-]+)} $text] {
+      lappend values $value
+    }
+    if {[llength $values] == 0} { error "eco_buffer: no max_capacitance in $path" }
+    return [tcl::mathfunc::min {*}$values]
+  }
+  error "eco_buffer: no slow view of $master in ADDITIONAL_SLOW_LIBS"
+}
+
+# the extracted load of each macro output at the slow corner
+set scene [sta::find_scene slow]
+set macro_pins [dict create]
+set cap_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set limit [expr {[macro_cap_limit [[$inst getMaster] getName]] * 1e-12}]
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    set name "[$inst getName]/[[$iterm getMTerm] getName]"
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} { error "eco_buffer: no pin $name in the timer" }
+    set load [sta::Net_capacitance [sta::Pin_net $pin] $scene max]
+    dict set macro_pins $name $iterm
+    if {$load > $limit * (1.0 - $cap_margin)} {
+      lappend cap_pins $name
+      puts [format "eco_buffer: %s load %.2f fF, limit %.2f fF" $name [expr {$load * 1e15}] [expr {$limit * 1e15}]]
+    }
+  }
+}
+puts "eco_buffer: [dict size $macro_pins] macro outputs, held to [expr {100 * (1.0 - $cap_margin)}]% of their limit"
+puts "eco_buffer: [llength $cap_pins] macro outputs to buffer at their pin"
+
+# ------------------------------------------------------------------------------
 # Snapshot of pins and places, as in eco.tcl
 # ------------------------------------------------------------------------------
 
@@ -141,6 +200,19 @@ dict for {name entry} $to_buffer {
     -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
     -buffer_name "eco_path_buffer_$id" -net_name "eco_path_net_$id"
   puts [format "eco_buffer: %s %s slew %.3f ns, buffered" $master $pin_name $slew]
+  incr inserted
+}
+
+# Each buffer stands at the macro's pin; placement moves it out of the halo.
+foreach name $cap_pins {
+  set iterm [dict get $macro_pins $name]
+  set box [$iterm getBBox]
+  set net [get_nets -of_objects [sta::find_pin $name]]
+  set id [[sta::sta_to_db_net $net] getId]
+  insert_buffer -net $net -buffer_cell $buffer_cell \
+    -location [list [expr {double([$box xCenter]) / $dbu}] [expr {double([$box yCenter]) / $dbu}]] \
+    -buffer_name "eco_cap_buffer_$id" -net_name "eco_cap_net_$id"
+  puts "eco_buffer: $name buffered at its pin"
   incr inserted
 }
 puts "eco_buffer: $inserted buffers inserted"

@@ -7,10 +7,21 @@
 
     stage.py check  CONFIG WORK STAGE   exit 0 if the stage's inputs are unchanged
     stage.py record CONFIG WORK STAGE   store the inputs after a successful run
+    stage.py round check|record CONFIG WORK VARIANT SOURCE SCRIPT [NAME=VALUE ...]
+                                        the same for one ECO round
 
 A stage's inputs are the result of the stage before it, the files that its
 settings name and the text of those settings. Each is hashed, so a file that
 is only touched, or rewritten with the same content, reruns nothing.
+
+The ECO stage runs in rounds, each a flow variant that reads the final
+layout of the round before (SOURCE) and runs one script. A round's inputs are
+the ECO stage's, less the scripts of the other rounds, with the round's
+source layout, its script and its NAME=VALUE arguments. So a change to the
+last round's script reruns that round alone. A round that has no stamp of
+its own counts as done when the ECO stage's stamp holds the same inputs and
+the round's result is older than that stamp, since the whole stage then made
+it from them; after a round that ran again, every later round runs.
 """
 
 import hashlib
@@ -210,7 +221,98 @@ def inputs(config, work, stage):
     return items, os.path.join(results, RESULT[stage])
 
 
+# settings that name the scripts of the ECO rounds
+ROUND_SCRIPTS = ("ECO_TCL", "ECO_FIX_TCL", "ECO_SPACING_TCL")
+
+
+def round_inputs(config, work, variant, source, script, arguments):
+    """Inputs of one ECO round, and the layout that it leaves."""
+    items, _ = inputs(config, work, "eco")
+    for name, value in settings(config):
+        if name in ROUND_SCRIPTS:
+            for path in own_files(value):
+                items.pop("file " + os.path.relpath(path, ROOT), None)
+    items.pop("upstream 6_final.odb", None)
+    for path in own_files("$(FLOW_SCRIPTS)/" + script):
+        items["file " + os.path.relpath(path, ROOT)] = digest(path)
+    if not own_files("$(FLOW_SCRIPTS)/" + script):
+        sys.exit(f"stage.py: no script flow/{script}")
+    items["arguments"] = " ".join(sorted(arguments))
+    results = os.path.join(work, "results", "ihp-sg13g2", os.path.basename(os.path.dirname(config)))
+    upstream = os.path.join(source, "6_final.odb")
+    items["source " + os.path.relpath(os.path.abspath(source), results)] = \
+        digest(upstream) if os.path.isfile(upstream) else "missing"
+    return items, os.path.join(results, variant, "6_final.odb")
+
+
+def round_main(args):
+    if len(args) < 6 or args[0] not in ("check", "record"):
+        sys.exit(__doc__)
+    action, config, work, variant, source, script = args[:6]
+    config, work = os.path.abspath(config), os.path.abspath(work)
+    items, result = round_inputs(config, work, variant, source, script, args[6:])
+    stamps = os.path.join(work, "stamps")
+    stamp = os.path.join(stamps, "round_" + variant + ".json")
+    label = f"eco round {variant}"
+
+    if action == "record":
+        os.makedirs(stamps, exist_ok=True)
+        with open(stamp, "w") as handle:
+            json.dump({"inputs": items, "result": digest(result), "derived": False},
+                      handle, indent=1, sort_keys=True)
+        return
+
+    if not os.path.isfile(result):
+        print(f"{label}: no earlier result, runs")
+        sys.exit(1)
+    if os.path.isfile(stamp):
+        recorded = json.load(open(stamp))
+        changed = sorted(key for key in set(items) | set(recorded["inputs"])
+                         if items.get(key) != recorded["inputs"].get(key))
+        if recorded["result"] != digest(result):
+            changed.append("result")
+        if changed:
+            print(f"{label}: runs, changed: " + ", ".join(changed[:8]) + (" ..." if len(changed) > 8 else ""))
+            sys.exit(1)
+        print(f"{label}: inputs unchanged, result kept")
+        return
+
+    # no stamp of its own: taken from the ECO stage's stamp where that holds it
+    whole = os.path.join(stamps, "eco.json")
+    if not os.path.isfile(whole) or os.path.getmtime(result) > os.path.getmtime(whole):
+        print(f"{label}: no stamp, runs")
+        sys.exit(1)
+    recorded = json.load(open(whole))
+    source_key = [key for key in items if key.startswith("source ")][0]
+    missing = []
+    for key, value in items.items():
+        if key == "arguments":
+            continue
+        if key == source_key:
+            if source_key == "source base":
+                if recorded.get("upstream 6_final.odb") != value:
+                    missing.append(key)
+            else:
+                before = os.path.join(stamps, "round_" + os.path.basename(os.path.abspath(source)) + ".json")
+                if not os.path.isfile(before) or not json.load(open(before)).get("derived") \
+                        or json.load(open(before))["result"] != value:
+                    missing.append(key)
+        elif recorded.get(key) != value:
+            missing.append(key)
+    if missing:
+        print(f"{label}: no stamp, runs, not in the ECO stage's stamp: " + ", ".join(missing[:8]))
+        sys.exit(1)
+    os.makedirs(stamps, exist_ok=True)
+    with open(stamp, "w") as handle:
+        json.dump({"inputs": items, "result": digest(result), "derived": True},
+                  handle, indent=1, sort_keys=True)
+    print(f"{label}: inputs as in the ECO stage's stamp, result kept")
+
+
 def main():
+    if len(sys.argv) > 1 and sys.argv[1] == "round":
+        round_main(sys.argv[2:])
+        return
     if len(sys.argv) != 5 or sys.argv[1] not in ("check", "record") or sys.argv[4] not in STAGES:
         sys.exit(__doc__)
     action, config, work, stage = sys.argv[1:]
