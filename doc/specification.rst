@@ -300,20 +300,399 @@ figures are those of run 32's partition (60.8% in all).
 7. Power grid
 =============
 
-The chip grid drops onto TopMetal2 at five points per rail, at
-x = W/4 + k W/8 (k = 0 to 4), on a VDD strap and a VSS strap that lie side by
-side along the centerline, at y = H/2 plus or minus half their pitch. The
-top's grid runs TopMetal2 straps along the strip and joins the partitions'
-TopMetal1 supply pins by a macro grid. The partition's grid uses Metal1 rails
-and via stacks to TopMetal1 in the logic band, and Metal5 straps over the
-SRAM strips to reach the SRAMs' Metal4 supply pins.
+The chip grid drops onto the top's TopMetal2 at five points per rail, on the
+pair of straps that straddles the die's centerline. TopMetal2 straps run along
+the strip in pairs and carry the current east and west. The partitions' own
+TopMetal1 straps are their supply pins, and a via array joins each of them to
+every TopMetal2 strap of its net that crosses it. Inside a partition, Metal1
+rails take the supply from TopMetal1 through via stacks in the logic band, and
+Metal5 straps over the SRAM strips reach the SRAMs' Metal4 supply pins. Both
+levels have one domain with the nets VDD and VSS, to which the SRAMs' pins
+``VDD!``, ``VDDARRAY!`` and ``VSS!`` are tied.
 
-The static drop limit is 2% (24 mV) per rail at 1.25 times the peak
-workload's power. Drop is linear in current, so at the peak workload's own
-power the levels share 1.6%, with 1.0% for the top and 0.6% for the
-partition. Current density is held to 70% of the technology LEF's DC limit at
-1.25 times the peak current. The peak interval is taken from the sustained
-workload run at five users per carrier.
+7.1 Grids
+---------
+
+The partition's grid is set by ``flow/carrier_pdn.tcl`` as listed below. Sizes
+are in um, and the spacing is the gap between the two straps of a pair.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 10 10 10 10 32
+
+   * - Grid
+     - Layer
+     - Width
+     - Spacing
+     - Pitch
+     - Offset
+     - Extent
+   * - core
+     - Metal1
+     - 0.44
+     - -
+     - row
+     - -
+     - Standard-cell rails, along x
+   * - core
+     - TopMetal1
+     - 6.0
+     - 4.0
+     - 40.0
+     - 10.0
+     - Along y, to the partition's edges, as its supply pins
+   * - sram
+     - Metal5
+     - 3.0
+     - 2.0
+     - 16.0
+     - 4.0
+     - Along x, over each of the four SRAMs
+
+In run 31's layout the partition has 50 VSS pins at x = 11.8 + 40k um and 49
+VDD pins at x = 21.8 + 40k um, each running the partition's full height. The
+last VDD pin ends at x = 1,947.8 um, 32.7 um short of the core's east edge.
+
+The top's grid is set by ``flow/top_pdn.tcl`` as listed below, where H is the
+die's height.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 10 10 10 10 26
+
+   * - Grid
+     - Layer
+     - Width
+     - Spacing
+     - Pitch
+     - Offset
+     - Extent
+   * - core
+     - Metal1
+     - 0.44
+     - -
+     - row
+     - -
+     - Standard-cell rails, along x
+   * - core
+     - TopMetal1
+     - 6.0
+     - 4.0
+     - 40.0
+     - 10.0
+     - Along y, over the regions, channels and edge strips
+   * - core
+     - TopMetal2
+     - 12.0
+     - 4.0
+     - 60.0
+     - 34.6
+     - Along x, the die's full length
+   * - core
+     - TopMetal2, south edge pair
+     - 3.0
+     - 2.0
+     - H
+     - 2.2
+     - Along x, VSS nearer the edge
+   * - core
+     - TopMetal2, north edge pair
+     - 3.0
+     - 2.0
+     - H
+     - H - 8.0
+     - Along x, VSS nearer the edge
+   * - carrier
+     - None
+     - -
+     - -
+     - -
+     - -
+     - Vias from the partitions' pins to TopMetal2
+   * - sram
+     - Metal5
+     - 3.0
+     - 2.0
+     - 16.0
+     - 4.0
+     - Along x, over the solver's two SRAMs
+
+The script computes the TopMetal2 offset from the die, so that one pair
+straddles y = H/2. The offset is (H/2 - 12 - 2 + 6) modulo 60 from the core's
+lower edge, which is 34.6 um for H = 1,285.2 um. In run 31's layout this gives
+21 pairs, VSS from y = 28.6 + 60k to 40.6 + 60k um and VDD from y = 44.6 + 60k
+to 56.6 + 60k um (k = 0 to 20). The edge pairs lie at y = 0.7 (VSS) and 5.7 um
+(VDD) in the south, and at 1,275.7 (VDD) and 1,280.7 um (VSS) in the north.
+
+Each crossing of two connected layers of one net carries a via array. The
+stacks are listed below with their cut counts in run 31's layouts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 18 42
+
+   * - Level
+     - Layers joined
+     - Cut layers
+     - Cuts per array (run 31)
+   * - Both
+     - Metal1 rail to TopMetal1
+     - Via1 to Via4, TopVia1
+     - 14 on each of Via1 to Via4, 6 TopVia1
+   * - Both
+     - SRAM Metal4 pin to Metal5
+     - Via4
+     - 36 on a 2.81 um pin, 54 on a 4.42 um pin
+   * - Both
+     - Metal5 to TopMetal1
+     - TopVia1
+     - 18
+   * - Top
+     - TopMetal1 to TopMetal2
+     - TopVia2
+     - 18 on a 6 by 12 um crossing, 3 on the edge pairs
+
+7.2 Joining the levels
+----------------------
+
+Each partition is a macro grid of its own in the top (``carrier``), which adds
+no strap and connects TopMetal1 to TopMetal2 over the partition's boundary.
+Every TopMetal2 strap of the 21 pairs crosses every pin of its net, so each
+partition takes VDD through 49 x 21 = 1,029 TopVia2 arrays and VSS through 50
+x 21 = 1,050. The grid's halo of 2 um in x and 1 um in y keeps the top's
+TopMetal1 stubs in the edge strips off the partitions' pins, which run to the
+partitions' edges. The top's own TopMetal1 straps also run over the partitions
+between their pins, and the partitions are shifted by the least amount that
+keeps the top's power straps clear of their pins (run 28).
+
+The solver's two SRAMs (``RM_IHPSG13_1P_256x48_c2_bm_bist``) sit in the middle
+region under a macro grid with a 12 um halo. Its Metal5 straps cross the
+SRAMs' upright Metal4 supply pins and rise to the top's TopMetal1 straps,
+which join TopMetal2 as in the rest of the core grid. The partition's four
+SRAMs are joined the same way to the partition's TopMetal1 pins.
+
+7.3 Drop points
+---------------
+
+The drop points lie at x = W/4 + kW/8 (k = 0 to 4) on the centerline pair.
+``flow/drop_points.py`` writes them into the top's sign-off file from the
+floorplan's database, and sign-off holds each rail at its ideal voltage there.
+The points of the die of 9,349.92 by 1,285.20 um are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 30 30
+
+   * - k
+     - x (um)
+     - VDD y (um)
+     - VSS y (um)
+   * - 0
+     - 2,337.48
+     - 650.60
+     - 634.60
+   * - 1
+     - 3,506.22
+     - 650.60
+     - 634.60
+   * - 2
+     - 4,674.96
+     - 650.60
+     - 634.60
+   * - 3
+     - 5,843.70
+     - 650.60
+     - 634.60
+   * - 4
+     - 7,012.44
+     - 650.60
+     - 634.60
+
+Each point lies on the center line of its rail's 12 um strap (VDD 644.6 to
+656.6 um, VSS 628.6 to 640.6 um). Up to run 31 the points stood 3 um off
+those center lines, at the places of the earlier 6 um pairs, and sign-off
+held the 12 um square of strap under each. The ends of the strip beyond the
+outer points, 2,337.48 um at each end, are fed from one side.
+
+7.4 Drop budget
+---------------
+
+The static drop limit is 2% (24 mV) per rail at 1.25 times the peak workload's
+power, from the drop points to any cell pin, both levels together. Drop is
+linear in current, so at the peak workload's own power the levels share 1.6%.
+Sign-off judges each level at that power against its share, with the partition
+solved on ideal supplies at its pins. The shares are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Level
+     - At the peak power
+     - At 1.25 times the peak power
+   * - ``otemanu_eq``
+     - 1.0% (12 mV)
+     - 1.25% (15 mV)
+   * - ``eq_carrier``
+     - 0.6% (7.2 mV)
+     - 0.75% (9 mV)
+   * - Both
+     - 1.6% (19.2 mV)
+     - 2.0% (24 mV)
+
+The peak power is sign-off's power over the sustained workload run at five
+users per carrier, at the typical corner (1.2 V), with each partition counted
+at the power of its own run. The figures of run 31 and the current per rail
+that they give at 1.25 times are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Figure
+     - ``otemanu_eq``
+     - ``eq_carrier``
+   * - Power, run 31
+     - 270.8 mW, of which 227.1 mW in the partitions and SRAMs
+     - 56.76 mW, of which 4.29 mW in the SRAMs
+   * - Current at 1.25 times
+     - 282.1 mA
+     - 59.1 mA
+
+Current density is held to 70% of the technology LEF's DC limit at 1.25 times
+the peak current.
+
+7.5 Strap widths
+----------------
+
+West of the point at x = W/4 the TopMetal2 straps carry the whole current of
+``u_carrier0``, I = 59.1 mA at 1.25 times the peak power. The current is taken
+as drawn evenly over the partition's width l = 1,985.28 um, whose near edge
+lies d = 252.2 um from the point. The partitions' pins and the top's TopMetal1
+straps tie the 21 straps of a rail together, so they act as one sheet of width
+N w. The drop at the partition's far edge is then
+
+.. math::
+
+   \Delta V = \frac{R \, I \, (d + l/2)}{N w}
+
+where R is the sheet resistance of TopMetal2, 0.0145 ohm per square in the
+technology LEF. Held to the top's 15 mV, this asks for N w of at least 71.1
+um, or 3.4 um a strap with 21 pairs. The straps are 12 um wide (252 um a
+rail), for 4.2 mV. They were widened from 6 um in run 27's trial, whose
+vectorless estimate gave 182 mW per partition, and at that power the same
+equation asks for 10.9 um. The equation is compared below with sign-off's
+solution of run 31, at 1.25 times the peak power, at the partition's center (d
++ 3l/8 in place of d + l/2) and at the worst pin of the west end region,
+beyond the partition's far edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Point
+     - Equation
+     - Sign-off, run 31
+   * - ``u_carrier0``, near its center
+     - 3.39 mV
+     - 3.52 mV
+   * - West end region, (92.6, 729.5) um
+     - 4.24 mV
+     - 3.90 mV
+
+Inside a partition the supply enters at the TopMetal1 pins, which sign-off
+holds at the supply. A VDD pin feeds each Metal1 rail that it crosses through
+a stack of 6.38 ohm (14 cuts of 20 ohm on each of Via1 to Via4 and 6 TopVia1
+cuts of 4 ohm), and the rail, 0.44 um of Metal1 at 0.135 ohm per square,
+carries the current on for half the 40 um pitch, or 32.7 um east of the last
+VDD pin. The logic draws 54.7 mA at 1.25 times the peak power (56.76 mW less
+4.29 mW in the SRAMs) over 238,945 um of VDD rail in run 31's layout, or i =
+0.229 uA per um. The drop of this average load is listed below, with p = 40
+um, w = 0.44 um and e = 32.7 um east of the last VDD pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 30 25
+
+   * - Part
+     - Equation
+     - Drop
+   * - Via stack, 40 um of rail
+     - 6.38 ohm x i p
+     - 58 uV
+   * - Rail midway between two stacks
+     - 0.135 i p^2 / 8w
+     - 14 uV
+   * - Rail east of the last VDD pin
+     - 0.135 i e^2 / 2w
+     - 37 uV
+
+Together they stay near 0.1 mV, about 1% of the partition's 9 mV, so the 40 um
+pitch is not set by the average drop. Sign-off's worst pins, 0.974 mV for VDD
+and 0.295 mV for VSS at 1.25 times, come from local currents, which only the
+solver sees. The TopMetal1 width does not enter the partition's own drop,
+since sign-off holds the pins at the supply, and in the chip a pin carries
+current only between TopMetal2 crossings of its net 60 um apart, for a drop of
+a few microvolts.
+
+7.6 Drop
+--------
+
+The drop of run 31 at 1.25 times the peak power, as ``scripts/ir_em.py`` reads
+it from sign-off's solution of each level, is listed below. The drop of both
+levels is the partition's own drop added to the top's at the partitions' pins,
+or the top's worst where that is larger.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - VDD
+     - VSS
+     - Budget
+   * - Top, worst pin
+     - 3.904 mV
+     - 3.969 mV
+     - 15 mV
+   * - Top, at the partitions' pins
+     - 3.524 mV
+     - 3.969 mV
+     - -
+   * - Partition, worst pin
+     - 0.974 mV
+     - 0.295 mV
+     - 9 mV
+   * - Both levels
+     - 4.497 mV
+     - 4.264 mV
+     - 24 mV
+
+Figures 7.1 to 7.4 show the drop over each level's die at 1.25 times the peak
+power, drawn by ``scripts/drop_map.py`` from run 31's sign-off. Each pixel
+shows the worst pin in it, and gaps of a few um between pins take the mean of
+their neighbours. Gray marks areas without a pin of the level's own analysis,
+which are the SRAMs and, in the top, the partitions, each of which is one pin
+near its center. A ring marks the worst pin and white squares the drop points.
+In the top the drop rises from the points towards both ends of the strip. In
+the partition the worst VDD pins lie in the 32.7 um east of the last VDD pin,
+where the rails are fed from one side.
+
+.. figure:: images/drop_otemanu_eq_VDD.png
+
+   Figure 7.1: ``otemanu_eq``, VDD, run 31
+
+.. figure:: images/drop_otemanu_eq_VSS.png
+
+   Figure 7.2: ``otemanu_eq``, VSS, run 31
+
+.. figure:: images/drop_eq_carrier_VDD.png
+
+   Figure 7.3: ``eq_carrier``, VDD, run 31
+
+.. figure:: images/drop_eq_carrier_VSS.png
+
+   Figure 7.4: ``eq_carrier``, VSS, run 31
 
 8. Test
 =======

@@ -193,22 +193,33 @@ def report_figures(path):
     return figures
 
 
-def read_drops(path, supply):
-    """{instance: worst drop in V} of one net, and whether the net is a ground."""
+def read_voltages(path, extra=()):
+    """(instance, voltage, then the extra columns as numbers) of every row of a voltage file."""
     with open(need(path, "voltage file")) as stream:
         reader = csv.DictReader(stream)
-        missing = {"Instance", "Voltage"} - set(reader.fieldnames or [])
+        missing = {"Instance", "Voltage", *extra} - set(reader.fieldnames or [])
         if missing:
             raise Failure(f"{path} has no column {', '.join(sorted(missing))}")
-        volts = {}
+        rows = []
         for line_number, row in enumerate(reader, 2):
-            instance = row["Instance"].replace("\\", "")
-            value = number(row["Voltage"], f"{path}:{line_number}")
-            volts.setdefault(instance, []).append(value)
-    if not volts:
+            where = f"{path}:{line_number}"
+            rows.append((row["Instance"].replace("\\", ""), number(row["Voltage"], where),
+                         *(number(row[name], where) for name in extra)))
+    if not rows:
         raise Failure(f"{path} has no rows")
-    everything = [value for values in volts.values() for value in values]
-    ground = sorted(everything)[len(everything) // 2] < supply / 2
+    return rows
+
+
+def is_ground(values, supply):
+    return sorted(values)[len(values) // 2] < supply / 2
+
+
+def read_drops(path, supply):
+    """{instance: worst drop in V} of one net, and whether the net is a ground."""
+    volts = {}
+    for instance, value in read_voltages(path):
+        volts.setdefault(instance, []).append(value)
+    ground = is_ground([value for values in volts.values() for value in values], supply)
     drops = {instance: max(abs(value - (0.0 if ground else supply)) for value in values)
              for instance, values in volts.items()}
     return drops, ground
@@ -319,15 +330,28 @@ def densities(rows, shapes, lef, scale):
 # Levels
 # ------------------------------------------------------------------------------
 
-def level_data(name, folder, odb, wires, output, args):
-    folder = Path(folder)
-    figures = report_figures(folder / "report.json")
-    supply = args.supply
+def solved_figures(name, folder, supply):
+    """report.json's figures, whose drop must have been solved at the given supply."""
+    figures = report_figures(Path(folder) / "report.json")
     if figures.get("ir_drop_pct"):
         implied = 0.1 * figures["ir_drop_mv"] / figures["ir_drop_pct"]
         if abs(implied - supply) > 0.02 * supply:
             raise Failure(f"{name}: report.json's drop figures imply a {implied:.3f} V supply, not {supply} V "
                           "(give --supply)")
+    return figures
+
+
+def check_same_run(name, worst, figures):
+    """The voltage files, whose worst drop is given in mV, must be the ones that the report's figure came from."""
+    if worst < figures["ir_drop_mv"] * 0.99 - 1e-3:
+        raise Failure(f"{name}: the voltage files give at most {worst:.3f} mV, but report.json has "
+                      f"{figures['ir_drop_mv']:.3f} mV, so they are from another run")
+
+
+def level_data(name, folder, odb, wires, output, args):
+    folder = Path(folder)
+    figures = solved_figures(name, folder, args.supply)
+    supply = args.supply
     voltage_files = sorted((folder / "ir").glob("*.voltage.csv"))
     if not voltage_files:
         raise Failure(f"no voltage files in {folder / 'ir'}")
@@ -350,10 +374,7 @@ def level_data(name, folder, odb, wires, output, args):
             raise Failure(f"{name}: {net} has segments on {', '.join(missing)} in its current file, "
                           f"but no shapes there in {wires}")
     worst = 1e3 * max(max(data["drops"].values()) for data in nets.values())
-    # The files must be the ones that the report's figure came from.
-    if worst < figures["ir_drop_mv"] * 0.99 - 1e-3:
-        raise Failure(f"{name}: the voltage files give at most {worst:.3f} mV, but report.json has "
-                      f"{figures['ir_drop_mv']:.3f} mV, so they are from another run")
+    check_same_run(name, worst, figures)
     return {"figures": figures, "supply": supply, "nets": nets, "shapes": shapes}
 
 
