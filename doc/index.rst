@@ -21,6 +21,7 @@ The documents of the block are listed below.
    * - Otemanu-EQ Interface
      - Ports, registers, collisions and ordering, resets
    * - Otemanu-EQ Integration Notes
-     - Outline, pins, clocks, supply, hand-off views and software start-up
+     - Outline, pins, port budgets by mode, clocks, resets, supply, scan and
+       memory BIST procedures, hand-off views and software start-up
    * - Otemanu-EQ Design Review
      - Faults found in the plan, their fixes and the tests that cover them

@@ -706,7 +706,7 @@ functional operation.
 11. Scan
 ========
 
-The 20 scan chains are assigned as shown below. Chains shift on ``clk`` at
+The 23 scan chains are assigned as shown below. Chains shift on ``clk`` at
 up to 25 MHz with ``test_mode`` and ``scan_en`` high. Every clock gate is open
 while ``scan_en`` is high.
 

@@ -715,3 +715,113 @@ always agree, and no module receives a parameter override. The value 4 is not
 used, because the peak workload that sets the power grid is defined at five
 users per carrier. The choice between 5 and 6 is made from the cell counts of
 the first synthesis, recorded in the run records.
+
+9.1 Cell counts
+---------------
+
+The first estimates were about 18,000 cells for the partition and about
+14,000 for the top's own logic. The first syntheses came to nearly three
+times as many, and the counts below replace the estimates as the planned
+size. Synthesis counts leave out the buffers and delay cells that synthesis
+inserts, which the floorplan removes before the flow buffers the netlist
+again (42,129 in the partition and 11,038 in the top in run 32). Tie cells
+are added at the floorplan, one for each tied pin. The SRAMs and, at the top,
+the partitions are not counted. The counts of each level are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Count
+     - ``eq_carrier``
+     - ``otemanu_eq``, own cells
+   * - First estimate
+     - about 18,000
+     - about 14,000
+   * - First synthesis
+     - 51,314, of which about 7,900 tie cells (run 01)
+     - 42,367 without tie cells (run 05)
+   * - Solver pipelined
+     - -
+     - 39,041 (run 07), and 40,083 with the solver's deep paths pipelined
+       further (the solver of run 11 on)
+   * - Synthesis, run 32, without tie cells
+     - 44,117
+     - 40,073
+   * - Tie cells at the floorplan, run 32
+     - 7,787
+     - 5,138
+   * - Registers, run 32
+     - 8,961
+     - 5,252
+   * - Final netlist, run 32
+     - 63,318
+     - from run 32, pending
+
+The partition's logic is larger than estimated. Stand-alone syntheses of its
+units with the SRAMs as black boxes gave 35,900 cells and 8,960 registers
+(run 01), with ``stat_accum`` at 8,487 cells, each FIR lane at 5,181,
+``pn_gen`` at 5,728 and ``despread`` at 3,153. Every flip-flop of the kit has
+a reset pin, so each register without a reset takes a tie cell of its own.
+The flow's synthesis with the ABC area script gives more cells than the
+stand-alone runs, and that difference was not broken down. In the top the
+solver alone took 28,146 of the 32,800 cells of the stand-alone syntheses
+(run 01), about 13,300 of them in its complex multiply-accumulate lane with
+24-bit parts. Forming each complex product with three multipliers instead of
+four took the top's count from 42,367 to 39,041 (runs 05 to 07).
+
+The floorplan also replaces every register with its scan twin (8,961 in the
+partition and 5,252 in the top in run 32). This adds no cell, but raises a
+register's area from 48.99 um2 (``sg13g2_dfrbpq_1``) to 63.50 um2
+(``sg13g2_sdfrbpq_1``) in the kit's typical Liberty.
+
+The flow adds cells after the floorplan. The partition's final netlist of run
+32, after its third ECO round, is compared below by kind with its netlist
+after the floorplan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Kind of cell
+     - After the floorplan
+     - Final netlist
+   * - Scan registers
+     - 8,961
+     - 8,961
+   * - Clock gates
+     - 47
+     - 47
+   * - Logic gates and inverters
+     - 35,109
+     - 35,581
+   * - Tie cells
+     - 7,787
+     - 7,787
+   * - Buffers on clock nets
+     - -
+     - 2,652
+   * - Other buffers
+     - -
+     - 6,840
+   * - Hold delay cells (``sg13g2_dlygate4sd3_1``)
+     - -
+     - 1,450
+   * - Total
+     - 51,904
+     - 63,318
+
+Most of the other buffers are design-rule buffers. After global placement
+the flow found 666 fanout, 353 slew and 249 capacitance violations against
+the fanout limit of 8 and the kit's limits, and inserted 6,163 buffers in
+1,115 nets, besides 480 port buffers. The rest are setup and ECO buffers. The
+472 more inverters are those that the flow's final report counts as clock
+inverters. Fillers and antenna diodes are physical cells, which the final
+netlist leaves out. Run 32's partition layout holds 204,042 fillers
+(``sg13g2_fill_1`` and ``sg13g2_fill_2``) and 549 antenna diodes
+(``sg13g2_antennanp``) besides, and no tap or decap cells.
+
+Sign-off's size check allows 1.5 times the planned size of the locked limits,
+36,000 cells for the partition and 28,000 for the top, which is 54,000 and
+42,000 cells on the synthesized netlist with buffers and tie cells aside.
+Both levels' synthesis counts of run 32 lie within these limits.
