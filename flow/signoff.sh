@@ -22,6 +22,9 @@ case $part in
     step top_signoff signoff run signoff/otemanu_eq.toml -j "$cores"
     ;;
   own)
+    # The antenna deck reads only the merged top GDS and takes longest, so it
+    # goes first, while the partition's sign-off may still be running.
+    step antenna_deck python3 scripts/antenna_deck.py --threads "$cores" --timeout 21600
     step scan_shift python3 scripts/scan_shift.py
     step four_state python3 scripts/four_state.py
     step mbist_netlist python3 scripts/mbist_netlist.py
@@ -29,7 +32,6 @@ case $part in
     step flat_timing python3 scripts/flat_timing.py
     step clock_metrics python3 scripts/clock_metrics.py
     step ir_em python3 scripts/ir_em.py
-    step antenna_deck python3 scripts/antenna_deck.py --threads "$cores" --timeout 21600
     ;;
   *)
     echo "signoff.sh: unknown part $part" >&2

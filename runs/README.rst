@@ -382,3 +382,56 @@ equal those of run 30). Runs 23, 25, 26, 29, 30 and 31 give sign-off's slack (se
 at the worst corner). From run
 12 on, WNS, TNS and hold of a run that reached the clock tree are those after
 the tree's repair, and the overflow is the global route's total.
+
+3. CI runs
+==========
+
+The test command ``make ci`` has run on clean clones with an empty HOME on
+this 15-core machine as listed below. Every run ended ``7 passed, 0
+failed``. A time measured beside layout or sign-off runs is no measure of
+CI alone, which took 15 to 20 minutes on an idle machine.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 70
+
+   * - Commit
+     - Time
+     - Load beside it
+   * - ``843d1ab``
+     - 16 min
+     - two ECO runs
+   * - ``a7e774b``
+     - 58 min
+     - both levels' routing runs, at a lower priority (load above 30)
+   * - ``fdbebf9``
+     - 20 min
+     - none
+   * - ``b4c15d7``
+     - 20 min
+     - none (run 29's flow, records and RTL freeze)
+   * - ``5e036af``
+     - 21 min
+     - the partition's sign-off run (run 30's flow)
+   * - ``530766d``
+     - 19 min
+     - none (run 30's records)
+   * - ``7cb6ee3``
+     - 17 min
+     - none (flat timing script with the antenna diodes)
+   * - ``1f5c81c``
+     - 23 min
+     - a KLayout job, CI held to 8 cores (run 31's records)
+   * - ``7b3907d``
+     - 15 min
+     - none
+   * - ``a01a55f``
+     - 27 min
+     - both levels of run 32 routing, CI held to 6 cores
+   * - ``b6bffb3``
+     - 37 min
+     - run 32's partition sign-off and top ECO round, CI held to 6 cores
+   * - ``74adf75``
+     - 16 min
+     - none (the landing check)
+
