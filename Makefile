@@ -36,7 +36,7 @@ SRAM_LEF    := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
         synth-carrier floorplan-carrier place-carrier cts-carrier route-carrier gds-carrier eco-carrier \
         views-carrier final-views-carrier \
         spef-carrier synth-top floorplan-top drop-points place-top cts-top route-top gds-top eco-top merge-top spef-top \
-        check-floorplan signoff signoff-carrier signoff-top clean-flow
+        check-floorplan signoff signoff-carrier signoff-top clean-flow handoff
 
 all: place
 
@@ -208,12 +208,19 @@ TOP_ECO_FLOW := $(subst FLOW_VARIANT=base,FLOW_VARIANT=eco,$(TOP_FLOW))
 TOP_ECO1_FLOW := $(subst FLOW_VARIANT=base,FLOW_VARIANT=eco1,$(TOP_FLOW))
 TOP_ECO2_FLOW := $(subst FLOW_VARIANT=base,FLOW_VARIANT=eco2,$(TOP_FLOW))
 TOP_ECO3_FLOW := $(subst FLOW_VARIANT=base,FLOW_VARIANT=eco3,$(TOP_FLOW))
+TOP_ECO4_FLOW := $(subst FLOW_VARIANT=base,FLOW_VARIANT=eco4,$(TOP_FLOW))
+
+# The hold round (flow/eco_hold.tcl) loads the fast corner alone and repairs
+# the hold of clk_axi, which the two-corner rounds leave out; axi_aresetn
+# gets a delay cell for shift-mode hold (run 32's sign-off: -0.133 ns).
+TOP_HOLD_ROUND := CORNERS=fast HOLD_CLOCKS=clk_axi HOLD_PAD_PORTS=axi_aresetn
 
 eco-top: gds-top
 	@action=check; if $(TOP_STAGE) eco; then :; else \
 	  $(call eco_rounds,$(TOP_CONFIG),$(TOP_WORK),$(TOP_RESULTS),$(TOP_ECO1_FLOW),$(TOP_ECO2_FLOW),$(TOP_ECO)1,$(TOP_ECO)2) && \
 	  $(call eco_round,$(TOP_CONFIG),$(TOP_WORK),$(TOP_ECO)2,$(TOP_ECO3_FLOW),$(TOP_ECO)3,eco_fix.tcl,eco_fix,yes,,do-6_report do-gds) && \
-	  $(call eco_round,$(TOP_CONFIG),$(TOP_WORK),$(TOP_ECO)3,$(TOP_ECO_FLOW),$(TOP_ECO),eco_spacing.tcl,eco_fix,no,,do-6_report do-gds) && \
+	  $(call eco_round,$(TOP_CONFIG),$(TOP_WORK),$(TOP_ECO)3,$(TOP_ECO4_FLOW),$(TOP_ECO)4,eco_hold.tcl,eco_hold,yes,$(TOP_HOLD_ROUND),do-6_report do-gds) && \
+	  $(call eco_round,$(TOP_CONFIG),$(TOP_WORK),$(TOP_ECO)4,$(TOP_ECO_FLOW),$(TOP_ECO),eco_spacing.tcl,eco_fix,no,,do-6_report do-gds) && \
 	  action=record && $(TOP_STAGE) eco; fi
 
 # The top's final GDS holds the partition's, so it is merged again when the
@@ -275,3 +282,40 @@ signoff: signoff-carrier signoff-top
 
 clean-flow:
 	rm -rf $(BUILD)/eq_carrier $(BUILD)/otemanu_eq
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+# The views are taken from the final layouts as they stand. No flow stage is
+# run, so a missing database, GDS or SPEF stops the target at once.
+HANDOFF      := $(ROOT)/build/handoff
+HANDOFF_TOOL := python3 $(ROOT)/scripts/handoff_manifest.py
+
+HANDOFF_CARRIER := --level eq_carrier --final $(CARRIER_ECO) --out $(HANDOFF)/eq_carrier \
+                   --lef $(CARRIER_ECO)/final_views/eq_carrier.lef
+HANDOFF_TOP     := --level otemanu_eq --final $(TOP_ECO) --out $(HANDOFF)/otemanu_eq \
+                   --partition-views $(HANDOFF)/eq_carrier
+
+# handoff_session: level, flow, corner (empty for typical), settings
+define handoff_session
+	$(2) run RUN_SCRIPT=$(ROOT)/flow/handoff.tcl RUN_LOG_NAME_STEM=handoff_$(or $(3),typ) \
+	  LOG_DIR=$(HANDOFF)/logs/$(1) HANDOFF_DIR=$(HANDOFF)/$(1) HANDOFF_SDC=$(ROOT)/flow/$(1)/func.sdc \
+	  CORNERS=$(3) $(4) > /dev/null
+endef
+
+# The top is timed with the partition's views from this hand-off, and writes
+# its own abstract.
+HANDOFF_TOP_SETTINGS := CARRIER_RESULTS=$(HANDOFF)/eq_carrier HANDOFF_ABSTRACT=1
+
+handoff:
+	$(HANDOFF_TOOL) prepare $(HANDOFF_CARRIER)
+	$(HANDOFF_TOOL) prepare $(HANDOFF_TOP)
+	$(call handoff_session,eq_carrier,$(CARRIER_ECO_FLOW),slow)
+	$(call handoff_session,eq_carrier,$(CARRIER_ECO_FLOW),fast)
+	$(call handoff_session,eq_carrier,$(CARRIER_ECO_FLOW),)
+	$(HANDOFF_TOOL) finish $(HANDOFF_CARRIER)
+	$(call handoff_session,otemanu_eq,$(TOP_ECO_FLOW),slow,$(HANDOFF_TOP_SETTINGS))
+	$(call handoff_session,otemanu_eq,$(TOP_ECO_FLOW),fast,$(HANDOFF_TOP_SETTINGS))
+	$(call handoff_session,otemanu_eq,$(TOP_ECO_FLOW),,$(HANDOFF_TOP_SETTINGS))
+	$(HANDOFF_TOOL) finish $(HANDOFF_TOP)

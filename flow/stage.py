@@ -71,9 +71,10 @@ FLOW_STAGE = {
     "merge":     {"final"},
 }
 
-# scripts that the Makefile runs inside a stage
+# scripts that the Makefile runs inside a stage; those of the ECO stage
+# after the first are rounds of their own
 MAKE_FILES = {
-    "eco": ["flow/extract.tcl"],
+    "eco": ["flow/extract.tcl", "flow/eco_hold.tcl"],
 }
 
 # project settings that the flow doesn't know
@@ -232,6 +233,8 @@ def round_inputs(config, work, variant, source, script, arguments):
         if name in ROUND_SCRIPTS:
             for path in own_files(value):
                 items.pop("file " + os.path.relpath(path, ROOT), None)
+    for path in MAKE_FILES["eco"][1:]:
+        items.pop("file " + path, None)
     items.pop("upstream 6_final.odb", None)
     for path in own_files("$(FLOW_SCRIPTS)/" + script):
         items["file " + os.path.relpath(path, ROOT)] = digest(path)
