@@ -252,6 +252,39 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_co
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1 -droute_end_iter 5]
 detailed_route {*}$route_args
 
+# Signal nets that the router left with violations lose their wires and are
+# routed again along their guides, twice at most. In run 32 five iterations
+# left three TopMetal1 marks: net15550 across a VSS and a VDD strap in the
+# west region, and net12416 beside a VDD strap.
+proc violating_nets {block report} {
+  set names {}
+  set handle [open $report]
+  foreach line [split [read $handle] "\n"] {
+    if {![regexp {^\s*srcs:} $line]} continue
+    foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set name [string map {\\ {}} $name]
+        set net [$block findNet $name]
+      }
+      if {$net eq "NULL"} { error "eco_spacing: net $name of the router's report is not in the layout" }
+      if {![$net isSpecial] && [lsearch -exact $names $name] < 0} { lappend names $name }
+    }
+  }
+  close $handle
+  return $names
+}
+for {set again 1} {$again <= 2} {incr again} {
+  set names [violating_nets $block $::env(REPORTS_DIR)/eco_route_drc.rpt]
+  if {[llength $names] == 0} break
+  puts "eco_spacing: routing again ($again) [join $names { }]"
+  foreach name $names {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  detailed_route {*}$route_args
+}
+
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   repair_antennas
   detailed_route {*}$route_args
