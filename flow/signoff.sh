@@ -14,12 +14,15 @@ source flow/steps.sh
 
 # Each part leaves its tally in $out/PART.tally, and the last part adds them
 # up, so that a failed sign-off run does not stop the runs after it.
+# The whole runs record their main figures in runs/signoff.csv, which the
+# record check of the next run compares with; the changed file is committed
+# with the run's record.
 case $part in
   carrier)
-    step carrier_signoff signoff run signoff/eq_carrier.toml -j "$cores"
+    step carrier_signoff signoff run signoff/eq_carrier.toml -j "$cores" --record
     ;;
   top)
-    step top_signoff signoff run signoff/otemanu_eq.toml -j "$cores"
+    step top_signoff signoff run signoff/otemanu_eq.toml -j "$cores" --record
     ;;
   own)
     # The antenna deck reads only the merged top GDS and takes longest, so it
