@@ -211,8 +211,9 @@ in the specification and the reference model before its RTL was written.
 4. Findings from the layout runs
 ================================
 
-Runs 26 to 31 were read for misses that the sign-off runs do not judge. The
-findings that changed the design are listed below. The last column names the
+Runs 26 to 31 were read for misses that the sign-off runs do not judge, and
+run 32's sign-off runs added L9 and L10. The findings that changed the
+design are listed below. The last column names the
 run and check that cover each fix; run 32 is the first built with all of
 them, and its record gives what it has shown so far.
 
@@ -285,3 +286,19 @@ them, and its record gives what it has shown so far.
      - Core-clock sinks outside the middle region hang on the nearest trunk
        buffer through a branch that is balanced to the core registers' mean.
      - Run 32, ``scripts/clock_metrics.py``
+   * - L9
+     - An SRAM data output of the partition drove 64.48 fF against its
+       view's 64 fF after routing, which the ECO's own check passed and no
+       ECO round buffered.
+     - Medium
+     - The partition's third ECO round buffers, at the pin, every macro
+       output whose extracted load exceeds 95% of its limit.
+     - Run 32, partition sign-off (electrical)
+   * - L10
+     - The top's two-corner ECO rounds leave the hold of ``clk_axi`` out,
+       and sign-off found 13 of its endpoints short by up to 0.286 ns, with
+       ``axi_aresetn`` 0.133 ns short in shift mode.
+     - High
+     - A round with the fast corner alone repairs the hold of ``clk_axi``,
+       and ``axi_aresetn`` has a delay cell after its port buffer.
+     - Run 32, top sign-off (slack)
