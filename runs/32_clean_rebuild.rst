@@ -3,9 +3,9 @@
 .. Both levels rebuilt from an empty build folder with the review's fixes
 .. ----------------------------------------------------------------------------
 
-==================================================================
+=======================================================================
 Run 32: both levels from an empty build folder, with the review's fixes
-==================================================================
+=======================================================================
 
 1. What changed
 ===============
@@ -137,6 +137,13 @@ listed below.
    * - partition views and SPEF
      - 4 min
      -
+   * - partition third ECO round again
+     - 34 min
+     - ``6e9c2cd``: four SRAM outputs buffered at their pins; the first two
+       rounds kept by their stamps
+   * - partition views and SPEF again
+     - 4 min
+     -
    * - top synthesis to placement
      - 8 min
      - after the partition's clock tree views
@@ -150,6 +157,22 @@ listed below.
      - 77 min
      - 2 shorts on TopMetal1 left (``net12416`` to VSS at
        (2947.0, 1269.2) um), for the ECO rounds
+   * - top ECO, four rounds
+     - 84 min
+     - 33, 16, 19 and 16 minutes, from the first round, since the session
+       that stopped the run ended it inside that round
+   * - top merge and SPEF
+     - 7 min
+     - with the partition's new GDS
+   * - top hold round (``eco4``)
+     - 19 min
+     - ``b815914``, after the top's first sign-off run; see section 7
+   * - top spacing round again
+     - 15 min
+     - after the hold round
+   * - top spacing round again
+     - 30 min
+     - ``95ec58d``: nets left with violations routed again, twice
 
 The partition's global route stopped three times before it passed, each
 time in the 16 um wide placeable gap between the north SRAMs, where the
@@ -246,43 +269,54 @@ port skew at the top.
 5. Partition sign-off
 =====================
 
-The partition's whole sign-off run (``make signoff-carrier``, 8 cores)
-started at 12:05 UTC on the final layout, with the configuration of commit
-``848af61``. The clone had no ``../shared`` then, so its lock check read
-N/A; ``--only lock`` with the lock in place passed (2 of 2). By 12:21 it
-had printed:
+The partition's first whole sign-off run (``make signoff-carrier``, 8
+cores, 12:05 UTC, configuration of commit ``848af61``) failed one item of
+electrical, the load of one SRAM output at the slow corner in both modes:
 
 .. code-block:: text
 
-   PASS  design       14 of 14 items passed, 4 s
-   PASS  size         2 of 2 items passed, 69 s
-   PASS  structure    7 of 7 items passed, 85 s
-   PASS  crossings    2 of 2 items passed, 199 s
-   PASS  placement    3 of 3 items passed, 275 s
-   PASS  equiv        6 of 6 items passed, 291 s
    FAIL  electrical   17 of 19 items passed, 362 s
            fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_smpbuf1.u_macro/A_DOUT[30] 64.48 fF (at most 64)
-           fail capacitance/shift/slow_1p08V_125C: 1 pins over; worst u_smpbuf1.u_macro/A_DOUT[30] 64.48 fF (at most 64)
-   PASS  parasitics   3 of 3 items passed, 363 s
-   PASS  slack        42 of 42 items passed, 386 s
-   PASS  corners      12 of 12 items passed, 397 s
-   PASS  grid         7 of 7 items passed, 430 s
-   PASS  bench        15 of 15 items passed, 459 s
-   PASS  exceptions   3 of 3 items passed, 745 s
-   PASS  constrained  19 of 19 items passed, 746 s
-   PASS  clocks       10 of 10 items passed, 747 s
-   PASS  antenna      1 of 1 items passed, 755 s
-   PASS  sdc          20 of 20 items passed, 759 s
-   PASS  coverage     3 of 3 items passed, 781 s
-   PASS  macros       11 of 11 items passed, 871 s
-   PASS  routing      6 of 6 items passed, 1031 s
-   PASS  lvs          11 of 11 items passed, 1639 s
 
-The lines to ``macros`` were printed by 12:21 UTC, ``routing`` and ``lvs``
-by 12:47. The run cannot end in SIGNOFF PASS: one SRAM data output drives 0.48 fF
-over its pin's limit. The ECO rounds repair the capacitance of cells they
-can size or buffer, and none of them buffers a macro output. Sign-off's
-slack, read from its reports:
+OpenSTA's own check in the ECO rounds counted no violation at 64.48 fF,
+and none of the rounds buffers a macro output. Read in an OpenROAD session
+on the second round's extraction, five outputs of ``u_smpbuf1`` carried
+60.6 to 64.5 fF (``A_DOUT[30]`` 64.48, ``[59]`` 64.42, ``[54]`` 63.62,
+``[60]`` 61.16, ``[47]`` 60.56 fF). The third round (``flow/eco_buffer.tcl``,
+commit ``6e9c2cd``) now compares each macro output's extracted load with
+95% of its view's limit and buffers the net at the pin, which took four
+buffers here. The first two rounds were kept by their own stamps
+(``flow/stage.py round``, same commit), so only the third ran again (34
+minutes). That run was stopped by the session's end before its drc had
+finished; a second was stopped when its electrical check passed and asked
+for the pending row to be removed (commit ``3f27e44``).
+
+The third run (14:03 to 15:36 UTC, commit ``3f27e44``) passed every check
+but record:
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed, 298 s
+   PASS  slack        42 of 42 items passed, 315 s
+   PASS  routing      6 of 6 items passed, 894 s
+   PASS  lvs          11 of 11 items passed, 1534 s
+   PASS  gatesim      24 of 24 items passed, 2680 s
+   PASS  ir           2 of 2 items passed, 2814 s
+   PASS  mutants      2 of 2 items passed, 3473 s
+   PASS  drc          3 of 3 items passed, 5602 s
+   FAIL  record       15 of 18 items passed, 0 s
+           fail cell_area_um2: 1.1013e+06, recorded as 1.1719e+06 (within 2.34e+04)
+           fail power_mw: 46.345, recorded as 56.761 (within 1.14)
+           fail wire_length_um: 3.6457e+06, recorded as 3.7285e+06 (within 7.46e+04)
+   SIGNOFF FAIL eq_carrier (not signed off): 29 passed; failed: record; not applicable: frozen, rebuilt, levels, faults
+
+The record check compares the run's figures with run 31's in
+``runs/signoff.csv``: the smaller clock tree and hold cells took 6% off the
+cell area and 18% off the power. ``flow/signoff.sh`` now runs both levels'
+whole runs with ``--record`` (commit ``aab6448``), and the partition's run
+was started again with it at 15:43 UTC (section 8).
+
+Sign-off's slack of the third run, read from its per-endpoint tables:
 
 .. list-table::
    :header-rows: 1
@@ -293,7 +327,7 @@ slack, read from its reports:
      - Hold (ns)
      - Run 31
    * - func, slow
-     - +0.022
+     - +0.008
      - +0.229
      - setup +0.141
    * - func, fast
@@ -309,52 +343,234 @@ slack, read from its reports:
      - +0.035
      -
 
-Both are met, but below run 31's margins. The worst setup path is an SRAM
-read, from ``u_smpbuf1.u_macro`` to ``u_mbist_engine.smpbuf1_q[54]`` (the
-first ECO round read that SRAM's read slack at -0.133 ns); the worst hold
-is the port path from ``sym_ready`` to ``u_sym_out.sym_credits[0]``. The
-rest of the run (gatesim, mutants, drc) was still running when this record
-was written.
+The worst setup path is the read of ``u_smpbuf1`` into
+``u_mbist_engine.smpbuf1_q[54]``, +0.022 ns before the output buffers and
++0.008 ns after: the buffer at the pin saves about as much SRAM delay as it
+adds, and the SRAM's clock arrives 0.84 ns after the capture register's
+through the tree's delay buffers (3.318 against 2.480 ns). The worst hold is
+the port path from ``sym_ready`` to ``u_sym_out.sym_credits[0]``.
 
-6. Own checks on the partition
-==============================
+6. Top ECO and sign-off
+=======================
 
-On the final partition of run 32, ``scripts/scan_shift.py --level
-eq_carrier`` passes: five chains of 1,792 to 1,793 registers, all 8,961
-scan registers on chains. ``scripts/clock_metrics.py --level partition``
-passes: utilization 60.78%, 63,863 cells, insertion 2.886 ns slow and
-1.197 ns fast, skew 0.670 and 0.276 ns. The checks that need the top
-(four_state, mbist_netlist, solve_cycles_6, flat_timing, the top's clock
-metrics, ir_em and antenna_deck) wait for the top's final layout.
+The session that stopped the run ended the top's first ECO round, which had
+no stamp yet, so the four rounds ran again from the first (84 minutes).
+Their own readings, in two-corner sessions, were:
 
-7. Not run and open
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Round
+     - Before
+     - After
+   * - 1 (``eco.tcl``)
+     - setup +0.277 ns, hold -4.422 ns (TNS -176.8)
+     - setup -1.107 ns, hold +0.062 ns; 126 hold pads, 378 nets routed
+       again
+   * - 2 (sizing)
+     - setup -1.144 ns, hold -4.401 ns
+     - hold +0.066 ns, 10 nets routed again
+   * - 3 (``eco_fix.tcl``)
+     - 0 routing violations, 0 clock pins over 0.15 ns
+     - nothing to do
+   * - 4 (``eco_spacing.tcl``)
+     - 7 TopMetal2 wires closer than 5.0 um to a wide strap
+     - 7 nets routed again
+
+The setup and hold misses of the two-corner sessions are on ``clk_axi``,
+whose latency those sessions mix between the corners; the rounds leave its
+hold to sign-off. The top's first whole sign-off run (14:36 UTC) failed
+slack on hold alone:
+
+.. code-block:: text
+
+   FAIL  slack        36 of 42 items passed, 413 s
+           fail hold/func/slow_1p08V_125C: -0.28638 ns (at least 0), u_reg_bridge.response_data[4]$_DFFE_PP_/Q to u_reg_bridge.txn_rdata[4]$_DFFE_PP_/D; 5 of 11392 endpoints miss, by 0.7582 ns in all
+           fail hold/func/fast_1p32V_m40C: -0.18918 ns (at least 0), u_reg_bridge.response_data[4]$_DFFE_PP_/Q to u_reg_bridge.txn_rdata[4]$_DFFE_PP_/D; 13 of 11392 endpoints miss, by 0.9381 ns in all
+           fail hold/shift/slow_1p08V_125C: -0.13283 ns (at least 0), axi_aresetn to u_axi_sync.stage1_n$_DFF_P_/D; 1 of 11414 endpoints miss, by 0.1328 ns in all
+
+Every functional miss is captured on ``clk_axi`` (``u_reg_bridge.txn_rdata``,
+and ``u_axi_slave`` state and ready registers from
+``u_west_stage1.rst_out_n``), with over 4.6 ns of setup slack at the slow
+corner. A new round, ``flow/eco_hold.tcl`` (``eco4``, commit ``b815914``),
+loads the fast corner alone, where ``clk_axi`` has its own latency, repairs
+the hold of ``clk_axi`` only with a 0.08 ns margin, and puts a delay cell
+after the port buffer of ``axi_aresetn``. Its session read the same worst
+hold as sign-off (-0.189 ns, TNS -0.939 against sign-off's 0.938 ns in
+all) and inserted 37 hold buffers (+0.087 ns by its estimate). The
+spacing round then ran again from it. On that layout sign-off's slack
+passed (42 of 42 items; the run was stopped before its routing check):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Mode, corner
+     - Setup (ns)
+     - Hold (ns)
+     - Run 31
+   * - func, slow
+     - +0.285
+     - +0.127
+     - setup +0.225
+   * - func, fast
+     - +2.849
+     - +0.051
+     -
+   * - shift, slow
+     - +6.194
+     - +0.129
+     -
+   * - shift, fast
+     - +11.773
+     - +0.036
+     - hold +0.014
+
+The worst setup path runs from ``u_solver.u_seq.phase[1]`` to
+``u_solver.taps[2][40]``; the worst hold is the shift-mode input
+``axi_awaddr[11]`` into ``u_axi_slave.txn_addr[9]``.
+
+The spacing round's router, stopped after five iterations, left three
+marks on TopMetal1, which sign-off's routing and drc checks would fail:
+
+.. code-block:: text
+
+   violation type: Metal Spacing  srcs: net:net12416 net:VDD  bbox = (2937.2800, 1271.7400) - (2938.9200, 1273.2300) on Layer TopMetal1
+   violation type: Short          srcs: net:net15550 net:VSS  bbox = (231.8000, 645.1800) - (237.8000, 646.8200) on Layer TopMetal1
+   violation type: Short          srcs: net:net15550 net:VDD  bbox = (241.8000, 645.1800) - (247.8000, 646.8200) on Layer TopMetal1
+
+``net15550`` joins the west region to a pin on ``u_carrier0``'s east edge,
+so it crosses the partition on TopMetal2, and the round had moved one of
+its TopMetal2 segments away from a strap. The router took it onto
+TopMetal1 at y = 645 to 647 um, under the centerline pair's TopMetal2 VDD
+strap, across a VSS and a VDD strap of TopMetal1 over the partition. Commit ``95ec58d`` routes the nets
+named in the router's report again along their guides, twice at most.
+That made it worse: the first pass ended with eight marks and the second
+with nine, on the same two nets (``net15550`` now also against
+``u_carrier0``'s obstruction on Metal5 beside its pin, and ``net12416`` on
+TopMetal2 beside the north edge's VDD strap). The layout of that round is
+the one that sign-off read below; it took 30 minutes.
+
+The top's whole run on that layout (``flow/signoff.sh top 7`` with
+``--record``, 16:07 to 18:19 UTC, commit ``aab6448``) ended:
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed, 275 s
+   PASS  ir           2 of 2 items passed, 1607 s
+   ERROR lvs          11 of 12 items passed, 1786 s
+           error inside/eq_carrier: nothing shows that this macro is clean: give its SPICE as netlist, or give its gds and sign that off first
+   FAIL  routing      5 of 6 items passed, 2028 s
+           fail rules/Metal_Spacing/TopMetal2: 1 in .../routing/violations.txt: VDD and net12416 at 3072.620 1275.350 um
+   PASS  gatesim      24 of 24 items passed, 2033 s
+   PASS  mutants      2 of 2 items passed, 3109 s
+   ERROR drc          2 of 3 items passed, 7942 s
+           error run: klayout exited with -9: ...; see .../drc/front.log
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail eq_carrier: no run of its own has judged this GDS; see 'signoff help levels'
+   SIGNOFF FAIL otemanu_eq (not signed off): 26 passed; failed: routing, drc, lvs, levels; not applicable: frozen, rebuilt, faults, record
+
+Only routing is a finding about the layout. One of drc's KLayout jobs was
+killed by the kernel for memory (``Out of memory: Killed process ...
+(klayout.bin)``, 10.4 GB) while the partition's drc and the kit's antenna
+deck ran beside it. The lvs and levels items look for a finished run of the
+partition on its GDS, and the partition's run with ``--record``, started
+at 15:43 UTC, had emptied its folder and wrote its report only at 17:36
+UTC, after the top's lvs. Neither was run again within the session. Sign-off's
+routing check reports one of the router's nine marks, the TopMetal2 spacing
+of ``net12416`` beside the north edge's VDD strap; the TopMetal1 shorts of
+``net15550`` over ``u_carrier0`` would be judged by lvs on the merged GDS,
+which did not get that far.
+
+7. Own checks
+=============
+
+The project's own checks ran on the final layouts of both levels (the
+partition of ``6e9c2cd``, the top of ``95ec58d``), from the clone at
+``aab6448``. ``flow/signoff.sh own`` ran the kit's antenna deck first; the
+other checks were started beside it with the same scripts and arguments, so
+that they ended within the session, and ``ir_em`` after both sign-off runs.
+``flow/signoff.sh own`` itself then ran the same checks after the deck with
+the same results, but reached ``ir_em`` before the top's run had ended
+(``CANNOT RUN: sign-off report ... is missing``) and found no tally of the
+top's part, so its tally read 6 passed and 4 failed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 68
+
+   * - Check
+     - Result
+     - Figures
+   * - ``scan_shift``
+     - PASS
+     - 23 chains of 1,750 to 1,793 registers, mean 1,786.8, 41,096 scan
+       registers all on chains
+   * - ``four_state``
+     - PASS
+     - no control output unknown after reset (Icarus, kit cell models)
+   * - ``mbist_netlist``
+     - PASS
+     - 18 of 18 memories pass, done after 5,240 cycles
+   * - ``solve_cycles_6``
+     - PASS
+     - 12,743 cycles at six users
+   * - ``flat_timing``
+     - PASS
+     - setup +0.008 ns (func, slow), hold +0.052 ns (func, fast) and
+       +0.038 ns (shift, fast), 4 drivers without parasitics
+   * - ``clock_metrics``
+     - FAIL
+     - top to partition port skew 0.537 ns at the slow corner against
+       0.3 ns (0.287 ns fast), from ``u_carrier2``'s
+       ``link_evt_valid_q`` to ``u_link_hub.evt_valid[3]``; partition to
+       partition 0.148 ns; the top's own core registers arrive at
+       6.005 ns on average against 5.380 to 5.534 ns in the partitions;
+       partition utilization 60.79%
+   * - ``ir_em``
+     - PASS
+     - both levels together at 1.25 times the peak power: VDD 1.196 mV, VSS 1.254 mV (partition alone 0.831 and 0.250 mV); current density at most 38.91% of the DC limit (top VDD), partition 22.77%
+   * - ``antenna_deck``
+     - FAIL
+     - 30 markers of Ant.e on TopMetal2, none of any other rule, first at (7327.955, 647.180) um; the kit's deck as shipped, one thread, 85 minutes
+
+``make handoff`` wrote every view of both levels from these layouts into
+``build/handoff/`` in 8 minutes on one core, 12 files and a manifest per
+level, and ``scripts/liberty_compare.py`` found each level's slow and fast
+Liberty view within 0.3 ps of its extracted timing at the same corner
+(limit 2 ps; worst a clock-to-output of the partition at the slow corner,
+``fti_rb_req_wdata[8]``, 4.2827 ns in the view and 4.2824 ns extracted).
+
+The port skew fell from run 31's 0.608 ns but still misses: the balance loop
+now leaves ``clk_axi`` out, and the core registers of the middle region
+remain about 0.5 ns later than the partitions' at the slow corner.
+
+8. Not run and open
 ===================
 
-* The top's ECO rounds were running when this record was written (its
-  base layout's final report and GDS at 12:12 UTC). The first round read
-  setup +0.277 ns and hold -4.422 ns (TNS -176.8) on the extracted layout
-  in its two-corner session, and its repair ended at setup -1.107 ns on one
-  endpoint, ``u_axi_slave.txn_wdata[30]/SCD`` on ``clk_axi``, whose
-  latency that session mixes between the corners, and hold +0.062 ns,
-  with ``clk_axi`` hold left to sign-off. It placed 126 hold pads on
-  inputs, the one on ``rst_n`` among them. The
-  top's sign-off, the own checks at the top and the kit's antenna deck on
-  its merged GDS have not run. The run resumes from its stages with ``make -j2 signoff`` at the
-  commit that records it.
-* The partition's margins fall short of run 31's (setup +0.022 against
-  +0.141 ns, hold +0.035 against +0.060 ns), and one SRAM output is over
-  its capacitance limit; both need another ECO step on the routed
-  partition.
-* In the top's two-corner clock tree session, hold from
-  ``u_west_stage2.rst_out_n`` to ``u_axi_slave.state[0]`` reads worse
-  after the west region's padding; the ECO leaves ``clk_axi`` hold to
-  sign-off, which has not yet read it.
-* At the fast corner the top's west registers and its channel branch
-  arrive 0.13 to 0.16 ns after the core mean, since the balance loop works
-  at the slow corner.
-* The kit's antenna deck has not finished on any layout: on run 31's top
-  GDS with one thread it had passed its twelfth layer ratio after 66
-  minutes.
-* CI ran on clean clones while this run used the other cores (27 minutes
-  on ``a01a55f``, 37 on ``b6bffb3``, both 7 passed and 0 failed), which is
-  no measure of its time alone.
+* The top's last ECO round leaves router marks on ``net15550`` and
+  ``net12416``; sign-off's routing check fails on one of them (row
+  ``otemanu_eq:routing``). Routing those nets again along their old guides
+  made it worse. The next step is to give them new global routes with the
+  round's TopMetal2 bands in place, or to keep the centerline pair's
+  straps clear of the guides, in a round that can be judged before
+  sign-off.
+* The top-to-partition port skew misses (row ``clock_metrics``), and the
+  kit's antenna deck finds 30 markers of Ant.e on TopMetal2 on the merged
+  GDS (row ``antenna_deck``), whose nets have not been traced.
+* The partition's setup margin fell to +0.008 ns (row
+  ``partition_margins``); the SRAM's clock reaches ``u_smpbuf1`` 0.84 ns
+  after the capture register, through the tree's delay buffers, which is
+  the first place to look.
+* This is not one uninterrupted ``make signoff``: the session that started
+  the run ended inside the top's first ECO round and the partition's first
+  sign-off run, and both resumed from their stamps in the next session
+  with the fixes above (commits ``6e9c2cd`` to ``aab6448``), each stage
+  running again only where its hashed inputs changed. The own checks other
+  than the antenna deck were started beside ``flow/signoff.sh own`` with
+  the same commands, to end within the session.
+* The ECO scripts still repeat their routing tail; sharing it, with one
+  ECO stage rebuilt to the same result, was not done.
+* CI was not run on a clean clone of this run's last commits before they
+  landed.

@@ -323,9 +323,10 @@ produce the figure.
      - -
    * - 32
      - ``eq_carrier``
-     - rebuilt from an empty build folder, three ECO rounds, whole
-       sign-off running (slack met, electrical failed on one SRAM output)
-     - +0.022
+     - rebuilt from an empty build folder, three ECO rounds (the third
+       again with SRAM output buffers), whole sign-off: every check but
+       record passed; again with ``--record``: SIGNOFF PASS (29 checks)
+     - +0.008
      - 0.000
      - +0.035
      - 0
@@ -333,13 +334,14 @@ produce the figure.
      - 1,004,187
    * - 32
      - ``otemanu_eq``
-     - rebuilt from an empty build folder, detailed route (2 shorts), ECO
-       rounds running
-     - -
-     - -
-     - -
+     - rebuilt from an empty build folder, five ECO rounds with the
+       one-corner hold round, whole sign-off with ``--record``:
+       SIGNOFF FAIL, 26 checks passed, routing failed on one TopMetal2 spacing, drc and lvs could not judge
+     - +0.285
+     - 0.000
+     - +0.036
      - 0
-     - 2
+     - 1
      - 721,580
 
 2. Records
@@ -434,4 +436,8 @@ CI alone, which took 15 to 20 minutes on an idle machine.
    * - ``74adf75``
      - 16 min
      - none (the landing check)
+   * - ``e8467e1``
+     - 23 min
+     - run 32's top drc and own checks, CI held to 7 cores (run 32's
+       results)
 
