@@ -103,7 +103,7 @@ set nets_to_fix {}
 foreach entry $close {
   lassign $entry name length gap x1 y1 x2 y2
   puts [format "eco_spacing: %s at (%.2f %.2f) (%.2f %.2f), run %.2f um, gap %.2f um" $name $x1 $y1 $x2 $y2 $length $gap]
-  if {[lsearch $nets_to_fix $name] < 0} { lappend nets_to_fix $name }
+  if {[lsearch -exact $nets_to_fix $name] < 0} { lappend nets_to_fix $name }
 }
 
 # ------------------------------------------------------------------------------
@@ -112,7 +112,6 @@ foreach entry $close {
 
 remove_fillers
 source $::env(FASTROUTE_TCL)
-global_route -start_incremental
 
 # A band also ends the layer's spacing short of any other supply shape on
 # the layer: the top's VSS and VDD straps stand in pairs 4 um apart, and a
@@ -232,58 +231,60 @@ foreach strap $straps {
 }
 puts "eco_spacing: [llength $obstructions] TopMetal2 obstructions beside the straps, [llength $kept] kept TopMetal2 shapes, about $holes holes"
 
+# The global router takes its grid and capacities from the layout when the
+# incremental session starts, so the obstructions exist before it; and it
+# routes again only nets whose pins changed, not nets that lost their wires.
+# In run 32 neither held: the nets kept their old guides through the bands,
+# and the detailed router left net15550 shorted across the partition's
+# TopMetal1 supply pins and net12416 beside a VDD strap. Each net to fix is
+# therefore disconnected from one pin and connected again inside the
+# session, which gives it a new global route around the bands.
+global_route -start_incremental
 foreach name $nets_to_fix {
   set net [$block findNet $name]
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 0} { error "eco_spacing: net $name has no instance pin to mark it for routing" }
+  set iterm [lindex $iterms 0]
+  $iterm disconnect
+  $iterm connect $net
 }
 puts "eco_spacing: [llength $nets_to_fix] nets to route again: [join $nets_to_fix { }]"
 
+# guide boxes of the nets to fix on TopMetal2 that overlap a band, before
+# and after the global route
+proc guides_in_bands {block names obstructions} {
+  set count 0
+  foreach name $names {
+    foreach guide [[$block findNet $name] getGuides] {
+      set box [$guide getBox]
+      if {[[$guide getLayer] getName] ne "TopMetal2"} continue
+      foreach obstruction $obstructions {
+        set ob [$obstruction getBBox]
+        if {[$box xMax] > [$ob xMin] && [$box xMin] < [$ob xMax] && [$box yMax] > [$ob yMin] && [$box yMin] < [$ob yMax]} {
+          incr count
+          break
+        }
+      }
+    }
+  }
+  return $count
+}
+puts "eco_spacing: TopMetal2 guide boxes over a band before global routing: [guides_in_bands $block $nets_to_fix $obstructions]"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+puts "eco_spacing: TopMetal2 guide boxes over a band after global routing: [guides_in_bands $block $nets_to_fix $obstructions]"
 
 # The router's check also marks 27 Metal1 spacings of the routed top's
 # clock nets to the supply rails, read against the clock nets' non-default
-# spacing. In a trial of this round the TopMetal2 routes were clean after
-# the first iteration with those 27 marks alone left, and in the round (run
-# 31) they fell to 4 at the third iteration and to 0 at the fifth. The
-# router stops after five iterations instead of 64, to bound the round's
-# time; its report names any violation left, and sign-off judges the
-# routing again.
-set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1 -droute_end_iter 5]
+# spacing; in run 31 they fell to 4 at the third iteration and to 0 at the
+# fifth. In run 32 three marks were left after five iterations, and routing
+# their two nets again from the start, along the same guides, left eight
+# and then nine. The router therefore runs its own iterations to their
+# default end, which take seconds each once few marks are left; its report
+# names any violation left, and sign-off judges the routing again.
+set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
 detailed_route {*}$route_args
-
-# Signal nets that the router left with violations lose their wires and are
-# routed again along their guides, twice at most. In run 32 five iterations
-# left three TopMetal1 marks: net15550 across a VSS and a VDD strap in the
-# west region, and net12416 beside a VDD strap.
-proc violating_nets {block report} {
-  set names {}
-  set handle [open $report]
-  foreach line [split [read $handle] "\n"] {
-    if {![regexp {^\s*srcs:} $line]} continue
-    foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
-      set net [$block findNet $name]
-      if {$net eq "NULL"} {
-        set name [string map {\\ {}} $name]
-        set net [$block findNet $name]
-      }
-      if {$net eq "NULL"} { error "eco_spacing: net $name of the router's report is not in the layout" }
-      if {![$net isSpecial] && [lsearch -exact $names $name] < 0} { lappend names $name }
-    }
-  }
-  close $handle
-  return $names
-}
-for {set again 1} {$again <= 2} {incr again} {
-  set names [violating_nets $block $::env(REPORTS_DIR)/eco_route_drc.rpt]
-  if {[llength $names] == 0} break
-  puts "eco_spacing: routing again ($again) [join $names { }]"
-  foreach name $names {
-    set wire [[$block findNet $name] getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-  }
-  detailed_route {*}$route_args
-}
 
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   repair_antennas
