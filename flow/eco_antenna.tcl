@@ -16,7 +16,8 @@
 # buffer beside its load, the smallest that takes the ratio under the goal.
 # The long wire then ends on that buffer's gate, and the load hangs on a
 # short new net. A partition pin's buffer goes just outside the partition's
-# edge.
+# edge. Such a net also gets a repeater in each gap between partitions that
+# it crosses, and a small repair buffer that drives it is sized up.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -148,7 +149,30 @@ proc buffer_place {iterm dbu} {
   return [list [expr {double($px) / $dbu}] [expr {double($py) / $dbu}]]
 }
 
+# gaps between the partitions, in x, where the top has rows
+set partitions {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] eq "eq_carrier"} {
+    set box [$inst getBBox]
+    lappend partitions [list [$box xMin] [$box xMax]]
+  }
+}
+set partitions [lsort -integer -index 0 $partitions]
+set gaps {}
+for {set i 1} {$i < [llength $partitions]} {incr i} {
+  lappend gaps [list [lindex $partitions [expr {$i - 1}] 1] [lindex $partitions $i 0]]
+}
+
+proc pin_center {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set repeater_cell [lindex [get_lib_cells */sg13g2_buf_8] 0]
+set driver_master [[ord::get_db] findMaster sg13g2_buf_8]
 set inserted 0
+set repeaters 0
+set resized 0
 foreach entry $flagged {
   lassign $entry name ratio metal gate
   set net [$block findNet $name]
@@ -157,6 +181,11 @@ foreach entry $flagged {
     error "eco_antenna: $name has [llength $loads] loads; the round buffers nets with one"
   }
   lassign [lindex $loads 0] load load_gate
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} { set driver $iterm }
+  }
+  if {$driver eq ""} { error "eco_antenna: $name has no driving cell" }
   set chosen ""
   foreach cell $cells {
     set cell_gate [dict get $::gate_areas "$cell/A"]
@@ -174,8 +203,45 @@ foreach entry $flagged {
     -buffer_name "eco_antenna_buf_[$net getId]" -net_name "eco_antenna_net_[$net getId]"
   puts [format "eco_antenna: %s before %s at (%.1f %.1f) on %s" $chosen $pin_name {*}$place $name]
   incr inserted
+
+  # A net that crosses partitions gets a repeater in each gap between them
+  # on its way from the driver to the new buffer, nearest the buffer first. Run 33's sign-off found these wires
+  # at up to 1.75 pF, with slews up to 6.76 ns at the new buffers.
+  lassign [pin_center $driver] driver_x driver_y
+  set load_x [expr {round([lindex $place 0] * $dbu)}]
+  set load_y [expr {round([lindex $place 1] * $dbu)}]
+  set low  [expr {min($driver_x, $load_x)}]
+  set high [expr {max($driver_x, $load_x)}]
+  set crossed {}
+  foreach gap $gaps {
+    lassign $gap gap_x1 gap_x2
+    if {$gap_x1 > $low && $gap_x2 < $high} {
+      lappend crossed [list [expr {abs(($gap_x1 + $gap_x2) / 2 - $load_x)}] [expr {($gap_x1 + $gap_x2) / 2}]]
+    }
+  }
+  set sink "eco_antenna_buf_[$net getId]/A"
+  set count 0
+  foreach gap [lsort -integer -index 0 $crossed] {
+    set gap_x [lindex $gap 1]
+    set repeater_name "eco_antenna_rep_[$net getId]_[incr count]"
+    insert_buffer -buffer_cell $repeater_cell -load_pins [get_pins $sink] \
+      -location [list [expr {double($gap_x) / $dbu}] [expr {double($load_y) / $dbu}]] \
+      -buffer_name $repeater_name -net_name "eco_antenna_rep_net_[$net getId]_$count"
+    puts [format "eco_antenna: repeater %s at (%.1f %.1f) on %s" $repeater_name \
+      [expr {double($gap_x) / $dbu}] [expr {double($load_y) / $dbu}] $name]
+    set sink "$repeater_name/A"
+    incr repeaters
+  }
+
+  # buffers of repair that drive such a net are sized up
+  set driver_inst [$driver getInst]
+  if {[regexp {^sg13g2_buf_[124]$} [[$driver_inst getMaster] getName]]} {
+    puts "eco_antenna: [$driver_inst getName] [[$driver_inst getMaster] getName] to sg13g2_buf_8 on $name"
+    $driver_inst swapMaster $driver_master
+    incr resized
+  }
 }
-puts "eco_antenna: $inserted buffers"
+puts "eco_antenna: $inserted buffers, $repeaters repeaters, $resized drivers sized up"
 
 # ------------------------------------------------------------------------------
 # Placement and routing
