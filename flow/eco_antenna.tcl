@@ -21,6 +21,7 @@
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source $::env(FLOW_SCRIPTS)/eco_common.tcl
 read_db $::env(ECO_SOURCE)/6_final.odb
 
 set block [ord::get_db_block]
@@ -118,29 +119,7 @@ foreach entry $before_ratios {
 }
 puts "eco_antenna: [llength $flagged] nets over $goal"
 
-# ------------------------------------------------------------------------------
-# Snapshot of pins and places
-# ------------------------------------------------------------------------------
-
-proc net_key {net} {
-  set key {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    lappend key [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
-      [$inst getLocation] [$inst getOrient]]
-  }
-  return [lsort $key]
-}
-set before [dict create]
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  dict set before [$net getName] [net_key $net]
-}
-set masters [dict create]
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
-}
-
+snapshot_layout
 remove_fillers
 source $::env(FLOW_SCRIPTS)/eco_layers.tcl
 global_route -start_incremental
@@ -266,51 +245,13 @@ foreach entry $flagged {
 puts "eco_antenna: $inserted buffers, $repeaters repeaters, $resized drivers sized up"
 
 # ------------------------------------------------------------------------------
-# Placement of the new cells
+# Placement and routing
 # ------------------------------------------------------------------------------
 
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
-      && [dict get $masters $name] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-puts "eco_antenna: [llength $locked] cells held in place"
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-global_connect
-
-# ------------------------------------------------------------------------------
-# Routing of the changed nets
-# ------------------------------------------------------------------------------
-
-set changed 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set name [$net getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [net_key $net]} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-  incr changed
-}
-puts "eco_antenna: $changed nets to route again"
-
+place_edited_cells eco_antenna
+unroute_changed_nets eco_antenna
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
-
-set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
-detailed_route {*}$route_args
-
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-  repair_antennas
-  detailed_route {*}$route_args
-}
-check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+route_with_antenna_repair
 
 # ------------------------------------------------------------------------------
 # Ratios after routing
@@ -331,11 +272,4 @@ if {$over > 0} { error "eco_antenna: $over nets still over the ratio of $limit a
 # Fill and result
 # ------------------------------------------------------------------------------
 
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-set source_sdc $::env(ECO_SOURCE)/6_final.sdc
-if {![file exists $source_sdc]} { set source_sdc $::env(ECO_SOURCE)/6_1_fill.sdc }
-file copy -force $source_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+write_filled_result
