@@ -21,7 +21,6 @@
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-source $::env(FLOW_SCRIPTS)/eco_common.tcl
 read_db $::env(ECO_SOURCE)/6_final.odb
 
 set block [ord::get_db_block]
@@ -119,7 +118,29 @@ foreach entry $before_ratios {
 }
 puts "eco_antenna: [llength $flagged] nets over $goal"
 
-snapshot_layout
+# ------------------------------------------------------------------------------
+# Snapshot of pins and places
+# ------------------------------------------------------------------------------
+
+proc net_key {net} {
+  set key {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend key [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+      [$inst getLocation] [$inst getOrient]]
+  }
+  return [lsort $key]
+}
+set before [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  dict set before [$net getName] [net_key $net]
+}
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
 remove_fillers
 source $::env(FLOW_SCRIPTS)/eco_layers.tcl
 global_route -start_incremental
@@ -163,6 +184,20 @@ for {set i 1} {$i < [llength $partitions]} {incr i} {
   lappend gaps [list [lindex $partitions [expr {$i - 1}] 1] [lindex $partitions $i 0]]
 }
 
+# the new buffer that drives a pin after insert_buffer, which adds a number
+# to the name that it is given
+proc new_driver {iterm prefix} {
+  foreach other [[$iterm getNet] getITerms] {
+    if {[[$other getMTerm] getIoType] ne "OUTPUT"} continue
+    set inst [$other getInst]
+    if {![string match "${prefix}*" [$inst getName]]} {
+      error "eco_antenna: [$inst getName] drives [[$iterm getInst] getName] in place of $prefix"
+    }
+    return $inst
+  }
+  error "eco_antenna: no driver of [[$iterm getInst] getName] after inserting $prefix"
+}
+
 proc pin_center {iterm} {
   set box [$iterm getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -199,6 +234,14 @@ foreach entry $flagged {
   set pin_name "[[$load getInst] getName]/[[$load getMTerm] getName]"
   set pins [get_pins -quiet $pin_name]
   if {[llength $pins] != 1} { error "eco_antenna: pin $pin_name not found" }
+
+  # Diodes that repair put beside the load move with it to the short net;
+  # left on the long one, they would hold its wire out to the load.
+  foreach iterm [$net getITerms] {
+    if {[string match "sg13g2_antenna*" [[[$iterm getInst] getMaster] getName]]} {
+      lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
   insert_buffer -buffer_cell [lindex [get_lib_cells */$chosen] 0] -load_pins $pins -location $place \
     -buffer_name "eco_antenna_buf_[$net getId]" -net_name "eco_antenna_net_[$net getId]"
   puts [format "eco_antenna: %s before %s at (%.1f %.1f) on %s" $chosen $pin_name {*}$place $name]
@@ -220,17 +263,20 @@ foreach entry $flagged {
       lappend crossed [list [expr {abs(($gap_x1 + $gap_x2) / 2 - $load_x)}] [expr {($gap_x1 + $gap_x2) / 2}]]
     }
   }
-  set sink "eco_antenna_buf_[$net getId]/A"
+  set sink [[new_driver $load "eco_antenna_buf_[$net getId]"] findITerm A]
   set count 0
   foreach gap [lsort -integer -index 0 $crossed] {
     set gap_x [lindex $gap 1]
-    set repeater_name "eco_antenna_rep_[$net getId]_[incr count]"
-    insert_buffer -buffer_cell $repeater_cell -load_pins [get_pins $sink] \
+    set repeater_name "eco_antenna_rep_[$net getId]_[incr count]_"
+    set sink_pins [get_pins "[[$sink getInst] getName]/A"]
+    if {[llength $sink_pins] != 1} { error "eco_antenna: no pin A on [[$sink getInst] getName]" }
+    insert_buffer -buffer_cell $repeater_cell -load_pins $sink_pins \
       -location [list [expr {double($gap_x) / $dbu}] [expr {double($load_y) / $dbu}]] \
       -buffer_name $repeater_name -net_name "eco_antenna_rep_net_[$net getId]_$count"
-    puts [format "eco_antenna: repeater %s at (%.1f %.1f) on %s" $repeater_name \
+    set repeater [new_driver $sink $repeater_name]
+    puts [format "eco_antenna: repeater %s at (%.1f %.1f) on %s" [$repeater getName] \
       [expr {double($gap_x) / $dbu}] [expr {double($load_y) / $dbu}] $name]
-    set sink "$repeater_name/A"
+    set sink [$repeater findITerm A]
     incr repeaters
   }
 
@@ -245,13 +291,51 @@ foreach entry $flagged {
 puts "eco_antenna: $inserted buffers, $repeaters repeaters, $resized drivers sized up"
 
 # ------------------------------------------------------------------------------
-# Placement and routing
+# Placement of the new cells
 # ------------------------------------------------------------------------------
 
-place_edited_cells eco_antenna
-unroute_changed_nets eco_antenna
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
+      && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+puts "eco_antenna: [llength $locked] cells held in place"
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_connect
+
+# ------------------------------------------------------------------------------
+# Routing of the changed nets
+# ------------------------------------------------------------------------------
+
+set changed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [net_key $net]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  incr changed
+}
+puts "eco_antenna: $changed nets to route again"
+
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
-route_with_antenna_repair
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
+detailed_route {*}$route_args
+
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+  repair_antennas
+  detailed_route {*}$route_args
+}
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 
 # ------------------------------------------------------------------------------
 # Ratios after routing
@@ -272,4 +356,11 @@ if {$over > 0} { error "eco_antenna: $over nets still over the ratio of $limit a
 # Fill and result
 # ------------------------------------------------------------------------------
 
-write_filled_result
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+set source_sdc $::env(ECO_SOURCE)/6_final.sdc
+if {![file exists $source_sdc]} { set source_sdc $::env(ECO_SOURCE)/6_1_fill.sdc }
+file copy -force $source_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
