@@ -200,18 +200,15 @@ gds-top: route-top eco-carrier
 # The same two ECO rounds on the routed top (flow variants eco1 and eco2),
 # a third (flow/eco_fix.tcl, flow variant eco3) that routes again the nets
 # which the second left with violations and buffers clock pins over the
-# slew limit, the hold round (eco4), a round that buffers long nets ahead of
-# small gates for the antenna deck (flow/eco_antenna.tcl, eco5), and the
-# last (flow/eco_spacing.tcl), which routes again the signal wires on
-# TopMetal2 that run too close to a wide strap; it writes the flow variant
-# eco that sign-off reads.
+# slew limit, and a fourth (flow/eco_spacing.tcl) that routes again the
+# signal wires on TopMetal2 that run too close to a wide strap; it writes
+# the flow variant eco that sign-off reads.
 TOP_ECO      := $(TOP_WORK)/results/ihp-sg13g2/otemanu_eq/eco
 TOP_ECO_FLOW := $(subst FLOW_VARIANT=base,FLOW_VARIANT=eco,$(TOP_FLOW))
 TOP_ECO1_FLOW := $(subst FLOW_VARIANT=base,FLOW_VARIANT=eco1,$(TOP_FLOW))
 TOP_ECO2_FLOW := $(subst FLOW_VARIANT=base,FLOW_VARIANT=eco2,$(TOP_FLOW))
 TOP_ECO3_FLOW := $(subst FLOW_VARIANT=base,FLOW_VARIANT=eco3,$(TOP_FLOW))
 TOP_ECO4_FLOW := $(subst FLOW_VARIANT=base,FLOW_VARIANT=eco4,$(TOP_FLOW))
-TOP_ECO5_FLOW := $(subst FLOW_VARIANT=base,FLOW_VARIANT=eco5,$(TOP_FLOW))
 
 # The hold round (flow/eco_hold.tcl) loads the fast corner alone and repairs
 # the hold of clk_axi, which the two-corner rounds leave out; axi_aresetn
@@ -223,8 +220,7 @@ eco-top: gds-top
 	  $(call eco_rounds,$(TOP_CONFIG),$(TOP_WORK),$(TOP_RESULTS),$(TOP_ECO1_FLOW),$(TOP_ECO2_FLOW),$(TOP_ECO)1,$(TOP_ECO)2) && \
 	  $(call eco_round,$(TOP_CONFIG),$(TOP_WORK),$(TOP_ECO)2,$(TOP_ECO3_FLOW),$(TOP_ECO)3,eco_fix.tcl,eco_fix,yes,,do-6_report do-gds) && \
 	  $(call eco_round,$(TOP_CONFIG),$(TOP_WORK),$(TOP_ECO)3,$(TOP_ECO4_FLOW),$(TOP_ECO)4,eco_hold.tcl,eco_hold,yes,$(TOP_HOLD_ROUND),do-6_report do-gds) && \
-	  $(call eco_round,$(TOP_CONFIG),$(TOP_WORK),$(TOP_ECO)4,$(TOP_ECO5_FLOW),$(TOP_ECO)5,eco_antenna.tcl,eco_antenna,no,,do-6_report) && \
-	  $(call eco_round,$(TOP_CONFIG),$(TOP_WORK),$(TOP_ECO)5,$(TOP_ECO_FLOW),$(TOP_ECO),eco_spacing.tcl,eco_fix,no,,do-6_report do-gds) && \
+	  $(call eco_round,$(TOP_CONFIG),$(TOP_WORK),$(TOP_ECO)4,$(TOP_ECO_FLOW),$(TOP_ECO),eco_spacing.tcl,eco_fix,no,,do-6_report do-gds) && \
 	  action=record && $(TOP_STAGE) eco; fi
 
 # The top's final GDS holds the partition's, so it is merged again when the
