@@ -5,6 +5,7 @@
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source $::env(FLOW_SCRIPTS)/eco_common.tcl
 read_db $::env(ECO_SOURCE)/6_final.odb
 
 set ::clock_tree_built 1
@@ -52,27 +53,7 @@ foreach inst [$block getInsts] {
 # Snapshot of pins and places
 # ------------------------------------------------------------------------------
 
-# A net is rerouted when one of its cells was added, moved or resized, or its
-# pins changed. Every other net keeps its detailed wiring.
-proc net_key {net} {
-  set key {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    lappend key [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
-      [$inst getLocation] [$inst getOrient]]
-  }
-  return [lsort $key]
-}
-
-set before [dict create]
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  dict set before [$net getName] [net_key $net]
-}
-set masters [dict create]
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
-}
+snapshot_layout
 
 # The incremental global route starts from the routed layout, and gives the
 # repair parasitics for the nets that it changes.
@@ -405,61 +386,18 @@ summary repaired
 # Placement
 # ------------------------------------------------------------------------------
 
-# Only the new and resized cells move.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
-      && [dict get $masters $name] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-puts "eco: [llength $locked] cells held in place"
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-global_connect
+place_edited_cells eco
 
 # ------------------------------------------------------------------------------
 # Routing of the changed nets
 # ------------------------------------------------------------------------------
 
-set changed 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set name [$net getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [net_key $net]} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-  incr changed
-}
-puts "eco: $changed nets to route again"
-
+unroute_changed_nets eco
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
-
-set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
-detailed_route {*}$route_args
-
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-  repair_antennas
-  detailed_route {*}$route_args
-}
-check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+route_with_antenna_repair
 
 # ------------------------------------------------------------------------------
 # Fill and result
 # ------------------------------------------------------------------------------
 
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-# The flow's final report writes no 6_final.sdc in a variant that starts
-# from 6_1_fill, so a second round copies the first round's 6_1_fill.sdc.
-set source_sdc $::env(ECO_SOURCE)/6_final.sdc
-if {![file exists $source_sdc]} { set source_sdc $::env(ECO_SOURCE)/6_1_fill.sdc }
-file copy -force $source_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+write_filled_result

@@ -23,6 +23,7 @@
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source $::env(FLOW_SCRIPTS)/eco_common.tcl
 read_db $::env(ECO_SOURCE)/6_final.odb
 
 set ::clock_tree_built 1
@@ -148,28 +149,10 @@ puts "eco_buffer: [dict size $macro_pins] macro outputs, held to [expr {100 * (1
 puts "eco_buffer: [llength $cap_pins] macro outputs to buffer at their pin"
 
 # ------------------------------------------------------------------------------
-# Snapshot of pins and places, as in eco.tcl
+# Snapshot of pins and places
 # ------------------------------------------------------------------------------
 
-proc net_key {net} {
-  set key {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    lappend key [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
-      [$inst getLocation] [$inst getOrient]]
-  }
-  return [lsort $key]
-}
-set before [dict create]
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  dict set before [$net getName] [net_key $net]
-}
-set masters [dict create]
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
-}
-
+snapshot_layout
 remove_fillers
 source $::env(FLOW_SCRIPTS)/eco_layers.tcl
 global_route -start_incremental
@@ -241,21 +224,7 @@ puts "eco_buffer: $sized buffers sized up"
 # Placement of the new and resized cells
 # ------------------------------------------------------------------------------
 
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
-      && [dict get $masters $name] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-global_connect
+place_edited_cells
 
 estimate_parasitics -placement
 summary buffered
@@ -266,57 +235,18 @@ summary buffered
 repair_timing -hold -hold_margin 0.06 -verbose
 summary repaired
 
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
-      && [dict get $masters $name] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-global_connect
+place_edited_cells
 
 # ------------------------------------------------------------------------------
 # Routing of the changed nets
 # ------------------------------------------------------------------------------
 
-set changed 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set name [$net getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [net_key $net]} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-  incr changed
-}
-puts "eco_buffer: $changed nets to route again"
-
+unroute_changed_nets eco_buffer
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
-
-set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
-detailed_route {*}$route_args
-
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-  repair_antennas
-  detailed_route {*}$route_args
-}
-check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+route_with_antenna_repair
 
 # ------------------------------------------------------------------------------
 # Fill and result
 # ------------------------------------------------------------------------------
 
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-set source_sdc $::env(ECO_SOURCE)/6_final.sdc
-if {![file exists $source_sdc]} { set source_sdc $::env(ECO_SOURCE)/6_1_fill.sdc }
-file copy -force $source_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+write_filled_result

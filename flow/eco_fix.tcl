@@ -13,6 +13,7 @@
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source $::env(FLOW_SCRIPTS)/eco_common.tcl
 read_db $::env(ECO_SOURCE)/6_final.odb
 
 set ::clock_tree_built 1
@@ -62,28 +63,10 @@ close $handle
 puts "eco_fix: [llength $violations] routing violations of the round before, nets [join $nets_to_fix { }]"
 
 # ------------------------------------------------------------------------------
-# Snapshot, as in eco.tcl
+# Snapshot of pins and places
 # ------------------------------------------------------------------------------
 
-proc net_key {net} {
-  set key {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    lappend key [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
-      [$inst getLocation] [$inst getOrient]]
-  }
-  return [lsort $key]
-}
-set before [dict create]
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  dict set before [$net getName] [net_key $net]
-}
-set masters [dict create]
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
-}
-
+snapshot_layout
 remove_fillers
 source $::env(FASTROUTE_TCL)
 
@@ -193,21 +176,7 @@ puts "eco_fix: $inserted clock buffers inserted"
 # Placement of the new cells
 # ------------------------------------------------------------------------------
 
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
-      && [dict get $masters $name] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-global_connect
+place_edited_cells
 
 estimate_parasitics -placement
 read_spef -corner slow $::env(RESULTS_DIR)/eco_before_slow.spef
@@ -219,18 +188,7 @@ puts "eco_fix: [llength $still] clock pins over $slew_limit ns after the buffers
 # Routing
 # ------------------------------------------------------------------------------
 
-set changed 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set name [$net getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [net_key $net]
-      && [lsearch $nets_to_fix $name] < 0} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-  incr changed
-}
-puts "eco_fix: $changed nets to route again"
-
+unroute_changed_nets eco_fix $nets_to_fix
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
 
 # Global routing keeps the stored guides of a net whose pins are unchanged,
@@ -259,24 +217,10 @@ foreach name $nets_to_fix {
   puts "eco_fix: [llength $guides] guides of $name widened"
 }
 
-set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
-detailed_route {*}$route_args
-
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-  repair_antennas
-  detailed_route {*}$route_args
-}
-check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+route_with_antenna_repair
 
 # ------------------------------------------------------------------------------
 # Fill and result
 # ------------------------------------------------------------------------------
 
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-set source_sdc $::env(ECO_SOURCE)/6_final.sdc
-if {![file exists $source_sdc]} { set source_sdc $::env(ECO_SOURCE)/6_1_fill.sdc }
-file copy -force $source_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+write_filled_result

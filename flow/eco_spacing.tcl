@@ -19,6 +19,7 @@
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source $::env(FLOW_SCRIPTS)/eco_common.tcl
 read_db $::env(ECO_SOURCE)/6_final.odb
 
 set block [ord::get_db_block]
@@ -57,33 +58,24 @@ proc close_wires {block layer straps space run} {
   set found {}
   foreach net [$block getNets] {
     if {[$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    set it [odb::dbWirePathItr]
-    $it begin $wire
-    set path  [odb::dbWirePath]
-    set shape [odb::dbWirePathShape]
-    while {[$it getNextPath $path]} {
-      while {[$it getNextShape $shape]} {
-        if {[$shape cget -layer] ne $layer} continue
-        set box [$shape cget -shape]
-        if {[$box isVia]} continue
-        foreach strap $straps {
-          lassign $strap strap_net x1 y1 x2 y2
-          set run_x [expr {min($x2, [$box xMax]) - max($x1, [$box xMin])}]
-          set run_y [expr {min($y2, [$box yMax]) - max($y1, [$box yMin])}]
-          set gap_y [expr {max($y1 - [$box yMax], [$box yMin] - $y2)}]
-          set gap_x [expr {max($x1 - [$box xMax], [$box xMin] - $x2)}]
-          set hit {}
-          if {$run_x > $run && $gap_y >= 0 && $gap_y < $space} { set hit [list $run_x $gap_y] }
-          if {$run_y > $run && $gap_x >= 0 && $gap_x < $space} { set hit [list $run_y $gap_x] }
-          if {$hit ne ""} {
-            set dbu [$block getDbUnitsPerMicron]
-            lassign $hit length gap
-            lappend found [list [$net getName] [expr {double($length) / $dbu}] [expr {double($gap) / $dbu}] \
-              [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
-              [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
-          }
+    foreach box [wire_shapes $net $layer] {
+      lassign $box via bx1 by1 bx2 by2
+      if {$via} continue
+      foreach strap $straps {
+        lassign $strap strap_net x1 y1 x2 y2
+        set run_x [expr {min($x2, $bx2) - max($x1, $bx1)}]
+        set run_y [expr {min($y2, $by2) - max($y1, $by1)}]
+        set gap_y [expr {max($y1 - $by2, $by1 - $y2)}]
+        set gap_x [expr {max($x1 - $bx2, $bx1 - $x2)}]
+        set hit {}
+        if {$run_x > $run && $gap_y >= 0 && $gap_y < $space} { set hit [list $run_x $gap_y] }
+        if {$run_y > $run && $gap_x >= 0 && $gap_x < $space} { set hit [list $run_y $gap_x] }
+        if {$hit ne ""} {
+          set dbu [$block getDbUnitsPerMicron]
+          lassign $hit length gap
+          lappend found [list [$net getName] [expr {double($length) / $dbu}] [expr {double($gap) / $dbu}] \
+            [expr {double($bx1) / $dbu}] [expr {double($by1) / $dbu}] \
+            [expr {double($bx2) / $dbu}] [expr {double($by2) / $dbu}]]
         }
       }
     }
@@ -147,18 +139,8 @@ proc kept_boxes {block layer skip} {
   set boxes {}
   foreach net [$block getNets] {
     if {[$net isSpecial] || [lsearch -exact $skip [$net getName]] >= 0} continue
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    set it [odb::dbWirePathItr]
-    $it begin $wire
-    set path  [odb::dbWirePath]
-    set shape [odb::dbWirePathShape]
-    while {[$it getNextPath $path]} {
-      while {[$it getNextShape $shape]} {
-        if {[$shape cget -layer] ne $layer} continue
-        set box [$shape cget -shape]
-        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      }
+    foreach box [wire_shapes $net $layer] {
+      lappend boxes [lrange $box 1 end]
     }
   }
   return $boxes
@@ -283,63 +265,10 @@ puts "eco_spacing: TopMetal2 guide boxes over a band after global routing: [guid
 # and then nine. The router therefore runs its own iterations to their
 # default end, which take seconds each once few marks are left; its report
 # names any violation left, and sign-off judges the routing again.
-set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
-detailed_route {*}$route_args
-
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-  repair_antennas
-  detailed_route {*}$route_args
-}
-check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+route_with_antenna_repair
 
 foreach obstruction $obstructions {
   odb::dbObstruction_destroy $obstruction
-}
-
-# ------------------------------------------------------------------------------
-# Check without the bands
-# ------------------------------------------------------------------------------
-
-# With the bands in place the router's marks missed a TopMetal2 spacing of
-# net12416 to the north edge's VDD strap in run 33 (0.7 um at y = 1,275
-# um), which the router's own check then found on the result, as sign-off
-# did. The whole layout is checked again once the bands are gone; each
-# marked signal net gets a new global and detailed route, twice at most,
-# and a mark that is left stops the round.
-proc marked_nets {block report} {
-  set names {}
-  set handle [open $report]
-  foreach line [split [read $handle] "\n"] {
-    if {![regexp {^\s*srcs:} $line]} continue
-    foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
-      set net [$block findNet $name]
-      if {$net eq "NULL"} { error "eco_spacing: net $name of the check's report is not in the layout" }
-      if {![$net isSpecial] && [lsearch -exact $names $name] < 0} { lappend names $name }
-    }
-  }
-  close $handle
-  return $names
-}
-
-set die_box [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
-for {set pass 1} {$pass <= 3} {incr pass} {
-  set report $::env(REPORTS_DIR)/eco_check_$pass.rpt
-  drt::check_drc -box $die_box -output_file $report -marker_name eco_check_$pass
-  set marked [marked_nets $block $report]
-  puts "eco_spacing: check $pass marks [llength $marked] signal nets: [join $marked { }]"
-  if {[llength $marked] == 0} break
-  if {$pass == 3} { error "eco_spacing: marks left on [join $marked { }]" }
-  global_route -start_incremental
-  foreach name $marked {
-    set net [$block findNet $name]
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    set iterm [lindex [$net getITerms] 0]
-    $iterm disconnect
-    $iterm connect $net
-  }
-  global_route -end_incremental
-  detailed_route {*}$route_args
 }
 
 set still [close_wires $block $layer $straps $space $run]
@@ -356,11 +285,4 @@ puts "eco_spacing: no signal wire closer than $space_um um to a wide strap over 
 # Fill and result
 # ------------------------------------------------------------------------------
 
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-set source_sdc $::env(ECO_SOURCE)/6_final.sdc
-if {![file exists $source_sdc]} { set source_sdc $::env(ECO_SOURCE)/6_1_fill.sdc }
-file copy -force $source_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+write_filled_result

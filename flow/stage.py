@@ -17,11 +17,13 @@ is only touched, or rewritten with the same content, reruns nothing.
 The ECO stage runs in rounds, each a flow variant that reads the final
 layout of the round before (SOURCE) and runs one script. A round's inputs are
 the ECO stage's, less the scripts of the other rounds, with the round's
-source layout, its script and its NAME=VALUE arguments. So a change to the
-last round's script reruns that round alone. A round that has no stamp of
-its own counts as done when the ECO stage's stamp holds the same inputs and
-the round's result is older than that stamp, since the whole stage then made
-it from them; after a round that ran again, every later round runs.
+source layout, its script with the project scripts that it sources (such as
+flow/eco_common.tcl) and its NAME=VALUE arguments. So a change to the last
+round's script reruns that round alone, and a change to a script that every
+round sources reruns them all. A round that has no stamp of its own counts
+as done when the ECO stage's stamp holds the same inputs and the round's
+result is older than that stamp, since the whole stage then made it from
+them; after a round that ran again, every later round runs.
 """
 
 import hashlib
