@@ -211,11 +211,12 @@ in the specification and the reference model before its RTL was written.
 4. Findings from the layout runs
 ================================
 
-Runs 26 to 31 were read for misses that the sign-off runs do not judge, and
-run 32's sign-off runs added L9 and L10. The findings that changed the
-design are listed below. The last column names the
-run and check that cover each fix; run 32 is the first built with all of
-them, and its record gives what it has shown so far.
+Runs 26 to 31 were read for misses that the sign-off runs do not judge,
+run 32's sign-off runs added L9 and L10, and run 33 added L11. The
+findings that changed the design are listed below. The last column names
+the run and check that cover each fix; run 32 is the first built with L1
+to L10, and run 33 the first with all of them. Findings that are still
+open stand in the project's pending list.
 
 .. list-table::
    :header-rows: 1
@@ -302,3 +303,13 @@ them, and its record gives what it has shown so far.
      - A round with the fast corner alone repairs the hold of ``clk_axi``,
        and ``axi_aresetn`` has a delay cell after its port buffer.
      - Run 32, top sign-off (slack)
+   * - L11
+     - The top's spacing round created its TopMetal2 bands after the
+       incremental global route had taken its capacities, and the nets it
+       routed again kept their old guides, so the router left three marks
+       after five iterations.
+     - Medium
+     - The bands come first, the nets get new global routes, and the
+       router runs to its default end.
+     - Run 33, top sign-off (routing): run 32's marks are gone; one new
+       TopMetal2 spacing of ``net12416`` is open

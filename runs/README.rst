@@ -343,6 +343,29 @@ produce the figure.
      - 0
      - 1
      - 721,580
+   * - 33
+     - ``otemanu_eq``
+     - three forms of an antenna round (eco5): sign-off's electrical
+       check failed twice (slews up to 6.76 and 9.62 ns), the third was
+       stopped in its routing; none kept
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - 33
+     - ``otemanu_eq``
+     - run 32's layout with the spacing round routed again on new global
+       routes, whole sign-off with ``--record``: SIGNOFF FAIL, 26 checks
+       passed; routing and drc on one TopMetal2 spacing of ``net12416``,
+       lvs and levels only on stale pending rows
+     - +0.285
+     - 0.000
+     - +0.036
+     - 0
+     - 1
+     - 721,580
 
 2. Records
 ==========
@@ -378,9 +401,11 @@ GDS (30), and the stuck-cell BIST run that brings the partition's mutants
 to the bar, the partition's passing whole run, the top's fourth ECO round
 for the kit's TopMetal2 wide-line spacing and the top's passing whole run
 (31), and both levels rebuilt from an empty build folder with the new scan
-chains and the design review's layout fixes (32). ``runs/signoff.csv`` holds the main figures of both levels' whole
-runs of run 31, as ``signoff run --record`` wrote them (the partition's
-equal those of run 30). Runs 23, 25, 26, 29, 30 and 31 give sign-off's slack (setup at the slow corner, hold
+chains and the design review's layout fixes (32), and the top's spacing
+round routed again with new global routes, three tries at an antenna round
+and the top's whole sign-off run (33). ``runs/signoff.csv`` holds the main
+figures of the latest whole runs with ``--record``, the partition's of run
+32 and the top's of run 33. Runs 23, 25, 26, 29, 30 and 31 give sign-off's slack (setup at the slow corner, hold
 at the worst corner). From run
 12 on, WNS, TNS and hold of a run that reached the clock tree are those after
 the tree's repair, and the overflow is the global route's total.

@@ -18,60 +18,80 @@ despreads each user's DRC, ACK and traffic symbols.
 
 ![Routed otemanu_eq](doc/images/otemanu_eq_route.png)
 
-*Run 32's top after its ECO rounds, die 9,350 x 1,285 um: the four
+*Run 33's top after its ECO rounds, die 9,350 x 1,285 um: the four
 `eq_carrier` partitions (light blue, R0, R0, MY, MY), the middle region with
 the solver's logic and its two SRAMs, the west and east end regions, and the
-port buffers in the edge strips. The partition of run 32 is in
-`doc/images/eq_carrier_route.png`. Both are drawn by `flow/picture.py`.*
+port buffers in the edge strips. The partition of run 32, which run 33
+keeps, is in `doc/images/eq_carrier_route.png`. Both are drawn by
+`flow/picture.py`.*
 
 ## Status
 
-The design is **not signed off**. Run 32 rebuilt both levels from an empty
-build folder with the current RTL (five scan chains per partition and three
-top chains, commit `d2d5b20`) and the layout fixes of the Otemanu-EQ Design
-Review, section 4. Its record, `runs/32_clean_rebuild.rst`, gives each
-stage's wall time, each rerun and its cause, and every figure below.
+The design is **not signed off**. The partition passes its whole sign-off
+run. The top's whole run fails on one TopMetal2 spacing, and two own
+checks miss their targets, the port skew of `clock_metrics` and the kit's
+antenna deck.
+
+Run 32 rebuilt both levels from an empty build folder with the current RTL
+(commit `d2d5b20`), and run 33 rebuilt the top's last ECO round in the same
+build folder. Their records, `runs/32_clean_rebuild.rst` and
+`runs/33_antenna_spacing_rounds.rst`, give each stage's wall time, each
+rerun and its cause, and every figure below.
 
 * `eq_carrier`: **SIGNOFF PASS**, whole run with `--record` (29 checks,
-  figures in `runs/signoff.csv`), on the layout of commit `6e9c2cd`.
-* `otemanu_eq`: not signed off. Its whole run with `--record` ended SIGNOFF FAIL with 26 checks passed (slack at +0.285 / +0.036 ns, electrical, gatesim, mutants, ir and power among them). Routing failed on one TopMetal2 spacing of `net12416` (row `otemanu_eq:routing`). Its drc could not run (KLayout killed for memory beside the other runs), and its lvs and levels checks found no judged partition GDS, since the partition's own run was rewriting its report at the time; these three were not run again.
-* Own checks: `scan_shift`, `four_state`, `mbist_netlist`,
-  `solve_cycles_6` and `flat_timing` pass. `clock_metrics` misses the port
-  skew (0.537 ns against 0.3 ns) and the kit's antenna deck finds 30
-  markers on TopMetal2 (`antenna_deck`). `ir_em` passes (1.196 mV on VDD and 1.254 mV on VSS, both levels together).
+  figures in `runs/signoff.csv`), on run 32's layout of commit `6e9c2cd`.
+* `otemanu_eq`: **SIGNOFF FAIL** in its whole run with `--record` on run
+  33's layout. 26 checks passed, among them slack (+0.285 ns setup,
+  +0.036 ns hold), electrical, gatesim, mutants, ir and power. Routing and
+  drc found one TopMetal2 spacing, `net12416` 0.7 um below the north edge's
+  VDD strap at (2947.22, 1275.35) um (row `otemanu_eq:routing`). Lvs and
+  levels passed on the layout and failed only on the pending rows that run
+  32 had left for them, which are now removed.
+* Own checks: `scan_shift`, `four_state`, `mbist_netlist`, `solve_cycles_6`,
+  `flat_timing` and `ir_em` pass. `clock_metrics` misses the port skew
+  (0.537 ns against 0.3 ns), and the kit's antenna deck finds 32
+  markers of Ant.e on TopMetal2 (`antenna_deck`).
 * Sign-off's antenna check reads each partition as its LEF abstract, so it
   cannot count the metal inside a partition that a net across the edge
   joins. That item stands open as a `tool:` row (`hardened_antennas`), and
   the kit's deck on the merged GDS stands in for it.
+* A top ECO round that buffers the long nets behind the deck's markers was
+  tried in three forms in run 33 and is not in the flow; its record gives
+  the results.
 
-The figures come from the layouts built with the flow of commits up to
-`95ec58d`; the checks ran from commit `aab6448`. Release 1.0 is not made:
-it waits for the open rows of `signoff/pending`.
+The partition's figures come from its layout of run 32 (flow of commit
+`6e9c2cd`), the top's from run 33's layout, built by the flow of commit
+`8d6d3f9`, on which the sign-off runs and own checks ran. Of the later
+commits, `f45b7d3` makes the spacing round check the whole layout once its
+bands are gone and route the marked nets again (it left both marked nets
+marked and wrote no layout, and `76df120` takes it out again), and the
+last moves the ECO rounds onto the shared procs of `flow/eco_common.tcl`,
+shown byte-identical on one round; the rest are records and documents.
+Release 1.0 is not made: it waits for the open rows of `signoff/pending`.
 
 ## Targets
 
-The table compares the specification's targets with run 32, the build of
-the current RTL (commit `d2d5b20` on), made with the flow of the commits
-that its record names, the last of them `95ec58d`. Earlier runs are in
-`runs/`.
+The table compares the specification's targets with runs 32 (partition)
+and 33 (top). Earlier runs are in `runs/`.
 
-| Target | Specification | Run 32 |
+| Target | Specification | Runs 32 and 33 |
 |---|---|---|
-| Partition sign-off, whole run | SIGNOFF PASS | PASS, 29 checks (electrical, slack, routing, drc, lvs, gatesim, mutants, ir among them) |
-| Top sign-off, whole run | SIGNOFF PASS | FAIL: 26 checks passed, routing failed on one TopMetal2 spacing; drc, lvs and levels could not judge (see Status) |
+| Partition sign-off, whole run | SIGNOFF PASS | PASS, 29 checks (run 32) |
+| Top sign-off, whole run | SIGNOFF PASS | FAIL: 26 checks passed; routing and drc on one TopMetal2 spacing; lvs and levels passed but failed on stale pending rows (run 33) |
 | Partition timing, extracted (slow setup, fast hold) | met; margins at least run 31's +0.141 / +0.060 ns | +0.008 / +0.035 ns (margins missed, `partition_margins`) |
 | Top timing, extracted | met; margins at least run 31's +0.225 / +0.014 ns | +0.285 / +0.036 ns |
-| Flat timing across both levels, both modes | met | setup +0.008 ns, hold +0.052 ns (func) and +0.038 ns (shift) |
+| Flat timing across both levels, both modes | met | setup +0.008 ns, hold +0.050 ns (func) and +0.036 ns (shift) |
 | Solve latency, four carriers | 16,384 cycles | 11,495 cycles (12,743 at six users) |
 | Window solved and equalized | 98,304 cycles | 61,287 cycles |
-| Partition utilization | at most 62% | 60.79% (clock tree 3.66 points and hold cells 1.31, counted before the third ECO round ran again) |
+| Partition utilization | at most 62% | 60.79% |
 | Port skew, top to partition register | 0.3 ns (Otemanu-EQ Specification, section 4) | 0.537 ns slow, 0.287 ns fast (missed, `clock_metrics`); partition to partition 0.148 ns |
 | Scan chains within 10% of their mean | every chain | 23 chains of 1,750 to 1,793 (mean 1,786.8) |
 | Control outputs known after reset | none unknown | none |
-| Memory BIST on the netlist | every memory | 18 of 18 |
-| Static IR drop per rail at 1.25 x peak power | 2% (24 mV) | VDD 1.196 mV, VSS 1.254 mV (both levels together); current density at most 38.9% of the DC limit (top VDD) |
-| Antennas on the merged top GDS (kit deck) | no marker | 30 markers of Ant.e on TopMetal2 (`antenna_deck`) |
-| Hand-off views against extracted timing | - | within 0.3 ps at both levels and corners (`scripts/liberty_compare.py`) |
+| Memory BIST on the netlist | every memory | 18 of 18; a stuck read bit in `u_carrier2.u_stat_im` is flagged |
+| Static IR drop per rail at 1.25 x peak power | 2% (24 mV) | VDD 3.785 mV, VSS 3.540 mV (both levels together); current density at most 38.76% of the DC limit (top VDD) |
+| Antennas on the merged top GDS (kit deck) | no marker | 32 markers of Ant.e on TopMetal2 (`antenna_deck`) |
+| Slew at partition inputs | 2.507 ns, the library's default | 2.960 ns at `u_carrier2/scan_in[3]`, 3 of 1,024 over; no check judges it (`partition_pin_transition`) |
+| Hand-off views against extracted timing | - | within 0.3 ps at both levels and corners (`scripts/liberty_compare.py`, run 33) |
 
 Open items stand in `signoff/pending` with their figures and causes.
 
@@ -114,7 +134,7 @@ Other targets:
 |---|---|
 | `make place` | Both levels through global placement |
 | `make views` | Partition views for the top, from the partition's clock-tree stage |
-| `make eco-carrier`, `make eco-top` | The ECO rounds on each routed level, each a flow variant with a stamp of its own: `eco1` and `eco2` (`flow/eco.tcl`, repair, then sizing only); the partition's third, `eco`, buffers slow drivers on failing paths and macro outputs near their capacitance limit (`flow/eco_buffer.tcl`); the top's third, `eco3`, routes violating nets again and buffers slow clock pins (`flow/eco_fix.tcl`), its fourth, `eco4`, repairs the hold of `clk_axi` with the fast corner alone (`flow/eco_hold.tcl`), and its last, `eco`, routes again the TopMetal2 wires that run too close to a wide strap (`flow/eco_spacing.tcl`) |
+| `make eco-carrier`, `make eco-top` | The ECO rounds on each routed level, each a flow variant with a stamp of its own: `eco1` and `eco2` (`flow/eco.tcl`, repair, then sizing only); the partition's third, `eco`, buffers slow drivers on failing paths and macro outputs near their capacitance limit (`flow/eco_buffer.tcl`); the top's third, `eco3`, routes violating nets again and buffers slow clock pins (`flow/eco_fix.tcl`), its fourth, `eco4`, repairs the hold of `clk_axi` with the fast corner alone (`flow/eco_hold.tcl`), and its last, `eco`, routes again the TopMetal2 wires that run too close to a wide strap (`flow/eco_spacing.tcl`); the rounds share their steps in `flow/eco_common.tcl` |
 | `make merge-top` | The top's final GDS merged again when the partition's final GDS changes, with no top layout stage run again |
 | `make spef-carrier`, `make spef-top` | Slow and fast corner SPEFs of each level's final layout (`flow/extract.tcl`) |
 | `make gds` | Both levels to GDS |
