@@ -62,11 +62,11 @@ rerun and its cause, and every figure below.
 The partition's figures come from its layout of run 32 (flow of commit
 `6e9c2cd`), the top's from run 33's layout, built by the flow of commit
 `8d6d3f9`, on which the sign-off runs and own checks ran. Of the later
-commits, `f45b7d3` makes the spacing round check the whole layout once its
-bands are gone and route the marked nets again (it left both marked nets
-marked and wrote no layout, and `76df120` takes it out again), and the
-last moves the ECO rounds onto the shared procs of `flow/eco_common.tcl`,
-shown byte-identical on one round; the rest are records and documents.
+commits, `f45b7d3` made the spacing round check the whole layout once its
+bands are gone and route the marked nets again, which left both marked
+nets marked and wrote no layout. `76df120` takes that out again and moves
+the ECO rounds onto the shared procs of `flow/eco_common.tcl`, shown
+byte-identical on one round; the rest are records and documents.
 Release 1.0 is not made: it waits for the open rows of `signoff/pending`.
 
 ## Targets
