@@ -465,4 +465,7 @@ CI alone, which took 15 to 20 minutes on an idle machine.
      - 23 min
      - run 32's top drc and own checks, CI held to 7 cores (run 32's
        results)
+   * - ``725991b``
+     - 15 min
+     - none (run 33's records)
 
