@@ -201,9 +201,9 @@ GCell grid, finds it, so the round now runs that check on the whole die
 once its bands are gone and routes each marked net again (commit
 ``f45b7d3``).
 
-The run recorded a top power of 228.9 mW against run 32's 43.5 mW, with
-the same activity run and settings; the cause was not found in the
-session.
+The run recorded a top power of 228.9 mW against run 32's 43.5 mW. Its
+cause was not looked for in the session, and whether the two runs read the
+same activity was not checked.
 
 The check that f45b7d3 added to the spacing round then ran in the same
 build folder (22:21 to 22:52 UTC). ``drt::check_drc`` on the whole die
