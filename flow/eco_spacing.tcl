@@ -271,6 +271,228 @@ foreach obstruction $obstructions {
   odb::dbObstruction_destroy $obstruction
 }
 
+# ------------------------------------------------------------------------------
+# Edge strips
+# ------------------------------------------------------------------------------
+
+# Between the partitions and the die's north and south edges the top keeps a
+# strip about 15 um tall, under the edge's narrow VSS and VDD straps on
+# TopMetal2 and the short TopMetal1 straps that join them. In run 33 the
+# router left net12416, which runs along the north strip from its driver
+# (a repair buffer in the strip), with a TopVia2 0.7 um below the north VDD
+# strap, where 2.0 um is the rule; its own iterations had ended with no
+# mark, and drt::check_drc on the result found it, as sign-off did. Two
+# more routes of the net along the same strip met the straps again (a
+# TopMetal1 short to VSS, then another TopMetal2 spacing). The strips are
+# therefore checked with the router's own check once the bands are gone;
+# each marked signal net is routed again with TopMetal1 and TopMetal2
+# obstructed over both strips, less the shapes of every other net and
+# their spacing, so that it climbs to the top metals outside them. A mark
+# left in a strip stops the round.
+
+proc partition_span {block} {
+  set ymin {}
+  set ymax {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {$ymin eq "" || [$box yMin] < $ymin} { set ymin [$box yMin] }
+    if {$ymax eq "" || [$box yMax] > $ymax} { set ymax [$box yMax] }
+  }
+  if {$ymin eq ""} { error "eco_spacing: no partition in the top" }
+  return [list $ymin $ymax]
+}
+
+proc edge_strips {block} {
+  set die [$block getDieArea]
+  lassign [partition_span $block] ymin ymax
+  set strips {}
+  if {$ymin > [$die yMin]} { lappend strips [list [$die xMin] [$die yMin] [$die xMax] $ymin] }
+  if {$ymax < [$die yMax]} { lappend strips [list [$die xMin] $ymax [$die xMax] [$die yMax]] }
+  if {[llength $strips] == 0} { error "eco_spacing: the partitions leave no edge strip" }
+  return $strips
+}
+
+# signal nets that the router's check marks inside the boxes; each box's
+# report is kept under the given name
+proc marked_nets {block boxes name} {
+  set names {}
+  set index 0
+  foreach box $boxes {
+    incr index
+    set report $::env(REPORTS_DIR)/${name}_$index.rpt
+    file delete -force $report
+    drt::check_drc -box $box -output_file $report -marker_name ${name}_$index
+    set category [$block findMarkerCategory ${name}_$index]
+    if {$category eq "NULL"} { error "eco_spacing: the check wrote no marker category ${name}_$index" }
+    set count [$category getMarkerCount]
+    if {$count == 0} continue
+    if {![file exists $report]} { error "eco_spacing: $count marks but no report $report" }
+    set handle [open $report]
+    set sources 0
+    foreach line [split [read $handle] "\n"] {
+      if {![regexp {^\s*srcs:} $line]} continue
+      incr sources
+      foreach {match net_name} [regexp -all -inline {net:(\S+)} $line] {
+        set net [$block findNet $net_name]
+        if {$net eq "NULL"} { error "eco_spacing: net $net_name of $report is not in the layout" }
+        if {![$net isSpecial] && [lsearch -exact $names $net_name] < 0} { lappend names $net_name }
+      }
+    }
+    close $handle
+    if {$sources == 0} { error "eco_spacing: $count marks but no sources in $report" }
+    puts "eco_spacing: $count marks in [list $box]"
+  }
+  return $names
+}
+
+# whether a box overlaps any box of a list
+proc boxes_overlap {boxes box} {
+  lassign $box bx1 by1 bx2 by2
+  foreach other $boxes {
+    lassign $other x1 y1 x2 y2
+    if {$bx2 > $x1 && $bx1 < $x2 && $by2 > $y1 && $by1 < $y2} { return 1 }
+  }
+  return 0
+}
+
+# the rectangles of a list that lie outside every cut
+proc subtract_boxes {rects cuts} {
+  foreach cut $cuts {
+    lassign $cut cx1 cy1 cx2 cy2
+    set next {}
+    foreach rect $rects {
+      lassign $rect x1 y1 x2 y2
+      if {$cx2 <= $x1 || $cx1 >= $x2 || $cy2 <= $y1 || $cy1 >= $y2} {
+        lappend next $rect
+        continue
+      }
+      if {$cx1 > $x1} { lappend next [list $x1 $y1 $cx1 $y2] }
+      if {$cx2 < $x2} { lappend next [list $cx2 $y1 $x2 $y2] }
+      set ix1 [expr {max($x1, $cx1)}]
+      set ix2 [expr {min($x2, $cx2)}]
+      if {$cy1 > $y1} { lappend next [list $ix1 $y1 $ix2 $cy1] }
+      if {$cy2 < $y2} { lappend next [list $ix1 $cy2 $ix2 $y2] }
+    }
+    set rects $next
+  }
+  return $rects
+}
+
+# a box of a cell's master where the cell stands, from the cell's outline
+# and orientation
+proc placed_box {inst box} {
+  set bbox [$inst getBBox]
+  set x1 [$box xMin]
+  set y1 [$box yMin]
+  set x2 [$box xMax]
+  set y2 [$box yMax]
+  switch [$inst getOrient] {
+    R0   { return [list [expr {[$bbox xMin] + $x1}] [expr {[$bbox yMin] + $y1}] [expr {[$bbox xMin] + $x2}] [expr {[$bbox yMin] + $y2}]] }
+    MX   { return [list [expr {[$bbox xMin] + $x1}] [expr {[$bbox yMax] - $y2}] [expr {[$bbox xMin] + $x2}] [expr {[$bbox yMax] - $y1}]] }
+    MY   { return [list [expr {[$bbox xMax] - $x2}] [expr {[$bbox yMin] + $y1}] [expr {[$bbox xMax] - $x1}] [expr {[$bbox yMin] + $y2}]] }
+    R180 { return [list [expr {[$bbox xMax] - $x2}] [expr {[$bbox yMax] - $y2}] [expr {[$bbox xMax] - $x1}] [expr {[$bbox yMax] - $y1}]] }
+    default { error "eco_spacing: cell [$inst getName] stands in orientation [$inst getOrient]" }
+  }
+}
+
+# shapes on a layer of every net but the given ones, supplies included, and
+# of the pins and obstructions of the cells that overlap the boxes near, as
+# {xmin ymin xmax ymax}
+proc other_shapes {block layer skip near} {
+  set boxes {}
+  foreach net [$block getNets] {
+    if {[lsearch -exact $skip [$net getName]] >= 0} continue
+    if {[$net isSpecial]} {
+      foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+          if {[$box isVia]} {
+            set via [$box getTechVia]
+            if {$via eq "NULL"} { set via [$box getBlockVia] }
+            if {$via eq "NULL"} { error "eco_spacing: a via of [$net getName] has no definition" }
+            if {[$via getTopLayer] ne $layer && [$via getBottomLayer] ne $layer} continue
+          } elseif {[$box getTechLayer] ne $layer} {
+            continue
+          }
+          lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+    foreach box [wire_shapes $net $layer] {
+      lappend boxes [lrange $box 1 end]
+    }
+  }
+  foreach inst [$block getInsts] {
+    set bbox [$inst getBBox]
+    if {![boxes_overlap $near [list [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax]]]} continue
+    foreach mterm [[$inst getMaster] getMTerms] {
+      foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+          if {[$box getTechLayer] ne $layer} continue
+          lappend boxes [placed_box $inst $box]
+        }
+      }
+    }
+    foreach box [[$inst getMaster] getObstructions] {
+      if {[$box getTechLayer] ne $layer} continue
+      lappend boxes [placed_box $inst $box]
+    }
+  }
+  return $boxes
+}
+
+set strips [edge_strips $block]
+set strip_marked [marked_nets $block $strips eco_strips_before]
+puts "eco_spacing: [llength $strip_marked] signal nets marked in the edge strips: [join $strip_marked { }]"
+if {[llength $strip_marked] > 0} {
+  # the cells whose shapes count: those in the strips or within 5 um of
+  # them, so that the partitions' pins on the strips' edges are kept clear
+  set near {}
+  set margin [expr {round(5.0 * $dbu)}]
+  foreach strip $strips {
+    lassign $strip x1 y1 x2 y2
+    lappend near [list $x1 [expr {$y1 - $margin}] $x2 [expr {$y2 + $margin}]]
+  }
+  set strip_obstructions {}
+  foreach name {TopMetal1 TopMetal2} {
+    set top_layer [[ord::get_db_tech] findLayer $name]
+    set spacing [$top_layer getSpacing]
+    set cuts {}
+    foreach box [other_shapes $block $top_layer $strip_marked $near] {
+      lassign $box x1 y1 x2 y2
+      set cut [list [expr {$x1 - $spacing}] [expr {$y1 - $spacing}] [expr {$x2 + $spacing}] [expr {$y2 + $spacing}]]
+      if {[boxes_overlap $strips $cut]} { lappend cuts $cut }
+    }
+    foreach rect [subtract_boxes $strips $cuts] {
+      lassign $rect x1 y1 x2 y2
+      lappend strip_obstructions [odb::dbObstruction_create $block $top_layer $x1 $y1 $x2 $y2]
+    }
+    puts "eco_spacing: $name obstructed over the edge strips, less [llength $cuts] shapes of other nets"
+  }
+  puts "eco_spacing: [llength $strip_obstructions] obstructions over the edge strips"
+  global_route -start_incremental
+  foreach name $strip_marked {
+    set net [$block findNet $name]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    set iterms [$net getITerms]
+    if {[llength $iterms] == 0} { error "eco_spacing: net $name has no instance pin to mark it for routing" }
+    set iterm [lindex $iterms 0]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_strip_congestion.rpt
+  route_with_antenna_repair
+  foreach obstruction $strip_obstructions {
+    odb::dbObstruction_destroy $obstruction
+  }
+  set strip_left [marked_nets $block $strips eco_strips_after]
+  if {[llength $strip_left] > 0} {
+    error "eco_spacing: signal nets still marked in the edge strips: [join $strip_left { }]"
+  }
+  puts "eco_spacing: no signal net marked in the edge strips"
+}
+
 set still [close_wires $block $layer $straps $space $run]
 foreach entry $still {
   lassign $entry name length gap x1 y1 x2 y2
