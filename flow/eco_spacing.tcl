@@ -214,13 +214,15 @@ foreach strap $straps {
 puts "eco_spacing: [llength $obstructions] TopMetal2 obstructions beside the straps, [llength $kept] kept TopMetal2 shapes, about $holes holes"
 
 # The global router takes its grid and capacities from the layout when the
-# incremental session starts, so the obstructions exist before it; and it
-# routes again only nets whose pins changed, not nets that lost their wires.
-# In run 32 neither held: the nets kept their old guides through the bands,
-# and the detailed router left net15550 shorted across the partition's
-# TopMetal1 supply pins and net12416 beside a VDD strap. Each net to fix is
-# therefore disconnected from one pin and connected again inside the
-# session, which gives it a new global route around the bands.
+# incremental session starts, so the obstructions exist before it. Each net
+# to fix is disconnected from one pin and connected again inside the
+# session, meant to give it a new global route around the bands. Run 33's
+# log shows that it does not: the count of the nets' TopMetal2 guide boxes
+# over a band is 6 before and after, and a trial on run 33's layout found
+# net12416's 201 guides unchanged by the session, with or without
+# grt::add_net_to_route. The detailed router routed these nets around the
+# bands on its own in run 33; the edge strips below use a global route of
+# the unrouted nets instead.
 global_route -start_incremental
 foreach name $nets_to_fix {
   set net [$block findNet $name]
@@ -285,10 +287,11 @@ foreach obstruction $obstructions {
 # more routes of the net along the same strip met the straps again (a
 # TopMetal1 short to VSS, then another TopMetal2 spacing). The strips are
 # therefore checked with the router's own check once the bands are gone;
-# each marked signal net is routed again with TopMetal1 and TopMetal2
-# obstructed over both strips, less the shapes of every other net and
-# their spacing, so that it climbs to the top metals outside them. A mark
-# left in a strip stops the round.
+# each marked signal net loses its wire, gets a new global route with
+# TopMetal1 and TopMetal2 obstructed over both strips, less the shapes of
+# every other signal net and their spacing, and a new detailed route, so
+# that it climbs to the top metals outside the strips. A mark left in a
+# strip stops the round.
 
 proc partition_span {block} {
   set ymin {}
@@ -379,63 +382,15 @@ proc subtract_boxes {rects cuts} {
   return $rects
 }
 
-# a box of a cell's master where the cell stands, from the cell's outline
-# and orientation
-proc placed_box {inst box} {
-  set bbox [$inst getBBox]
-  set x1 [$box xMin]
-  set y1 [$box yMin]
-  set x2 [$box xMax]
-  set y2 [$box yMax]
-  switch [$inst getOrient] {
-    R0   { return [list [expr {[$bbox xMin] + $x1}] [expr {[$bbox yMin] + $y1}] [expr {[$bbox xMin] + $x2}] [expr {[$bbox yMin] + $y2}]] }
-    MX   { return [list [expr {[$bbox xMin] + $x1}] [expr {[$bbox yMax] - $y2}] [expr {[$bbox xMin] + $x2}] [expr {[$bbox yMax] - $y1}]] }
-    MY   { return [list [expr {[$bbox xMax] - $x2}] [expr {[$bbox yMin] + $y1}] [expr {[$bbox xMax] - $x1}] [expr {[$bbox yMin] + $y2}]] }
-    R180 { return [list [expr {[$bbox xMax] - $x2}] [expr {[$bbox yMax] - $y2}] [expr {[$bbox xMax] - $x1}] [expr {[$bbox yMax] - $y1}]] }
-    default { error "eco_spacing: cell [$inst getName] stands in orientation [$inst getOrient]" }
-  }
-}
-
-# shapes on a layer of every net but the given ones, supplies included, and
-# of the pins and obstructions of the cells that overlap the boxes near, as
-# {xmin ymin xmax ymax}
-proc other_shapes {block layer skip near} {
+# shapes on a layer of every signal net but the given ones, as
+# {xmin ymin xmax ymax}; supply shapes and the cells' pins may lie under an
+# obstruction, since the router does not route them
+proc other_signal_shapes {block layer skip} {
   set boxes {}
   foreach net [$block getNets] {
-    if {[lsearch -exact $skip [$net getName]] >= 0} continue
-    if {[$net isSpecial]} {
-      foreach swire [$net getSWires] {
-        foreach box [$swire getWires] {
-          if {[$box isVia]} {
-            set via [$box getTechVia]
-            if {$via eq "NULL"} { set via [$box getBlockVia] }
-            if {$via eq "NULL"} { error "eco_spacing: a via of [$net getName] has no definition" }
-            if {[$via getTopLayer] ne $layer && [$via getBottomLayer] ne $layer} continue
-          } elseif {[$box getTechLayer] ne $layer} {
-            continue
-          }
-          lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-        }
-      }
-    }
+    if {[$net isSpecial] || [lsearch -exact $skip [$net getName]] >= 0} continue
     foreach box [wire_shapes $net $layer] {
       lappend boxes [lrange $box 1 end]
-    }
-  }
-  foreach inst [$block getInsts] {
-    set bbox [$inst getBBox]
-    if {![boxes_overlap $near [list [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax]]]} continue
-    foreach mterm [[$inst getMaster] getMTerms] {
-      foreach mpin [$mterm getMPins] {
-        foreach box [$mpin getGeometry] {
-          if {[$box getTechLayer] ne $layer} continue
-          lappend boxes [placed_box $inst $box]
-        }
-      }
-    }
-    foreach box [[$inst getMaster] getObstructions] {
-      if {[$box getTechLayer] ne $layer} continue
-      lappend boxes [placed_box $inst $box]
     }
   }
   return $boxes
@@ -445,43 +400,67 @@ set strips [edge_strips $block]
 set strip_marked [marked_nets $block $strips eco_strips_before]
 puts "eco_spacing: [llength $strip_marked] signal nets marked in the edge strips: [join $strip_marked { }]"
 if {[llength $strip_marked] > 0} {
-  # the cells whose shapes count: those in the strips or within 5 um of
-  # them, so that the partitions' pins on the strips' edges are kept clear
-  set near {}
-  set margin [expr {round(5.0 * $dbu)}]
+  # The global router counts capacity per GCell and layer. A GCell row that
+  # holds a partition's edge has Metal5 in the strip and TopMetal1 over the
+  # partition, whose abstract obstructs Metal1 to Metal5 only, so a climb
+  # from Metal5 to TopMetal1 could be placed there and land on one of the
+  # partition's TopMetal1 supply pins. The obstructions therefore reach two
+  # GCell rows into the partitions, where Metal5 is obstructed too, so that
+  # a climb lies in a channel between partitions. (Trials on run 33's layout
+  # without this reach kept the net's old guides and so do not show whether
+  # it is needed.)
+  set grid_y [[$block getGCellGrid] getGridY]
+  if {[llength $grid_y] < 2} { error "eco_spacing: the layout has no GCell grid" }
+  set reach [expr {2 * ([lindex $grid_y 1] - [lindex $grid_y 0])}]
+  set die [$block getDieArea]
+  lassign [partition_span $block] span_y1 span_y2
+  set blocked {}
   foreach strip $strips {
     lassign $strip x1 y1 x2 y2
-    lappend near [list $x1 [expr {$y1 - $margin}] $x2 [expr {$y2 + $margin}]]
+    if {$y2 <= $span_y1} {
+      lappend blocked [list $x1 $y1 $x2 [expr {min($y2 + $reach, $span_y2)}]]
+    } else {
+      lappend blocked [list $x1 [expr {max($y1 - $reach, $span_y1)}] $x2 $y2]
+    }
   }
   set strip_obstructions {}
   foreach name {TopMetal1 TopMetal2} {
     set top_layer [[ord::get_db_tech] findLayer $name]
     set spacing [$top_layer getSpacing]
     set cuts {}
-    foreach box [other_shapes $block $top_layer $strip_marked $near] {
+    foreach box [other_signal_shapes $block $top_layer $strip_marked] {
       lassign $box x1 y1 x2 y2
       set cut [list [expr {$x1 - $spacing}] [expr {$y1 - $spacing}] [expr {$x2 + $spacing}] [expr {$y2 + $spacing}]]
-      if {[boxes_overlap $strips $cut]} { lappend cuts $cut }
+      if {[boxes_overlap $blocked $cut]} { lappend cuts $cut }
     }
-    foreach rect [subtract_boxes $strips $cuts] {
+    foreach rect [subtract_boxes $blocked $cuts] {
       lassign $rect x1 y1 x2 y2
       lappend strip_obstructions [odb::dbObstruction_create $block $top_layer $x1 $y1 $x2 $y2]
     }
-    puts "eco_spacing: $name obstructed over the edge strips, less [llength $cuts] shapes of other nets"
+    puts "eco_spacing: $name obstructed over the edge strips and [expr {double($reach) / $dbu}] um into the partitions, less [llength $cuts] shapes of other signal nets"
   }
   puts "eco_spacing: [llength $strip_obstructions] obstructions over the edge strips"
-  global_route -start_incremental
+  # A global route of the whole layout routes only the nets that have no
+  # wire, and gives them new guides. On run 33's layout it gave net12416
+  # nine guides on Metal1 to Metal3, along the north strip and down the
+  # channel east of u_carrier1, in 5 s, and left the other nets' guides as
+  # they were. In three trials with an incremental session, as above, its
+  # guides stayed unchanged and the detailed router, held to them, left a
+  # TopMetal1 short to the VSS pin of u_carrier1 at (2947.0, 1269.2) um.
   foreach name $strip_marked {
-    set net [$block findNet $name]
-    set wire [$net getWire]
+    set wire [[$block findNet $name] getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    set iterms [$net getITerms]
-    if {[llength $iterms] == 0} { error "eco_spacing: net $name has no instance pin to mark it for routing" }
-    set iterm [lindex $iterms 0]
-    $iterm disconnect
-    $iterm connect $net
   }
-  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_strip_congestion.rpt
+  global_route -congestion_report_file $::env(REPORTS_DIR)/eco_strip_congestion.rpt
+  foreach name $strip_marked {
+    set layers {}
+    foreach guide [[$block findNet $name] getGuides] {
+      set layer_name [[$guide getLayer] getName]
+      if {[lsearch -exact $layers $layer_name] < 0} { lappend layers $layer_name }
+    }
+    if {[llength $layers] == 0} { error "eco_spacing: net $name has no guide after global routing" }
+    puts "eco_spacing: $name guided on [join [lsort $layers] { }]"
+  }
   route_with_antenna_repair
   foreach obstruction $strip_obstructions {
     odb::dbObstruction_destroy $obstruction
