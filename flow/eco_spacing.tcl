@@ -1,7 +1,7 @@
 # ------------------------------------------------------------------------------
 # eco_spacing.tcl
-# Fourth ECO round on the routed top: signal wires on TopMetal2 beside wide
-# power straps
+# Last ECO round on the routed top: signal wires on TopMetal2 beside wide
+# power straps, and marked nets in the edge strips
 # ------------------------------------------------------------------------------
 
 # The kit's recommended rule TM2.bR asks 5.0 um between TopMetal2 lines
@@ -15,7 +15,8 @@
 # This round finds every such wire, obstructs TopMetal2 for the rule's
 # spacing along both long edges of every wide strap, routes the nets of
 # those wires again, removes the obstructions and looks again. A wire that
-# is still too close stops the round.
+# is still too close stops the round. It then checks the edge strips with
+# the router's own check and routes any marked net again (see Edge strips).
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -412,7 +413,6 @@ if {[llength $strip_marked] > 0} {
   set grid_y [[$block getGCellGrid] getGridY]
   if {[llength $grid_y] < 2} { error "eco_spacing: the layout has no GCell grid" }
   set reach [expr {2 * ([lindex $grid_y 1] - [lindex $grid_y 0])}]
-  set die [$block getDieArea]
   lassign [partition_span $block] span_y1 span_y2
   set blocked {}
   foreach strip $strips {
