@@ -212,11 +212,11 @@ in the specification and the reference model before its RTL was written.
 ================================
 
 Runs 26 to 31 were read for misses that the sign-off runs do not judge,
-run 32's sign-off runs added L9 and L10, and run 33 added L11. The
-findings that changed the design are listed below. The last column names
-the run and check that cover each fix; run 32 is the first built with L1
-to L10, and run 33 the first with all of them. Findings that are still
-open stand in the project's pending list.
+run 32's sign-off runs added L9 and L10, run 33 added L11 and run 34 added
+L12. The findings that changed the design are listed below. The last column
+names the run and check that cover each fix; run 32 is the first built with
+L1 to L10, run 33 the first with L11, and run 34 the first with all of
+them. Findings that are still open stand in the project's pending list.
 
 .. list-table::
    :header-rows: 1
@@ -309,7 +309,21 @@ open stand in the project's pending list.
        routed again kept their old guides, so the router left three marks
        after five iterations.
      - Medium
-     - The bands come first, the nets get new global routes, and the
-       router runs to its default end.
+     - The bands come first and the router runs to its default end. The
+       nets still keep their old guides: the incremental session does not
+       route them again (found in run 34), and the detailed router routes
+       them around the bands.
      - Run 33, top sign-off (routing): run 32's marks are gone; one new
        TopMetal2 spacing of ``net12416`` is open
+   * - L12
+     - The router left ``net12416``, which runs along the north edge strip
+       from a repair buffer there, with a TopVia2 0.7 um below the edge's
+       VDD strap, where 2.0 um is the rule, and marked nothing; sign-off's
+       routing and drc checks found it.
+     - Medium
+     - The spacing round checks both edge strips with the router's check,
+       and each marked net gets a global route of its own, outside an
+       incremental session, with TopMetal1 and TopMetal2 obstructed over
+       the strips and two GCell rows into the partitions, and a new
+       detailed route. A mark left stops the round.
+     - Run 34, top sign-off (routing, drc): SIGNOFF PASS

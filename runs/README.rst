@@ -356,8 +356,8 @@ produce the figure.
      - -
    * - 33
      - ``otemanu_eq``
-     - run 32's layout with the spacing round routed again on new global
-       routes, whole sign-off with ``--record``: SIGNOFF FAIL, 26 checks
+     - run 32's layout with the spacing round routed again (its nets kept
+       their old guides, run 34), whole sign-off with ``--record``: SIGNOFF FAIL, 26 checks
        passed; routing and drc on one TopMetal2 spacing of ``net12416``,
        lvs and levels only on stale pending rows
      - +0.285
@@ -366,6 +366,39 @@ produce the figure.
      - 0
      - 1
      - 721,580
+   * - 34
+     - ``otemanu_eq``
+     - spacing round with the edge-strip check, first form: the marked net
+       kept its old guides and a TopMetal1 short to a partition's VSS pin,
+       round stopped
+     - -
+     - -
+     - -
+     - -
+     - 1
+     - -
+   * - 34
+     - ``otemanu_eq``
+     - spacing round with the edge-strip check, marked net on a global
+       route of its own; whole sign-off with ``--record``: SIGNOFF PASS
+       (30 checks)
+     - +0.285
+     - 0.000
+     - +0.047
+     - 0
+     - 0
+     - 721,580
+   * - 34
+     - both
+     - ``make -j2 signoff`` from an empty build folder (commit ``845c9ca``),
+       under way at the end of the session; databases byte-identical to
+       run 32's so far
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 2. Records
 ==========
@@ -402,10 +435,12 @@ to the bar, the partition's passing whole run, the top's fourth ECO round
 for the kit's TopMetal2 wide-line spacing and the top's passing whole run
 (31), and both levels rebuilt from an empty build folder with the new scan
 chains and the design review's layout fixes (32), and the top's spacing
-round routed again with new global routes, three tries at an antenna round
-and the top's whole sign-off run (33). ``runs/signoff.csv`` holds the main
-figures of the latest whole runs with ``--record``, the partition's of run
-32 and the top's of run 33. Runs 23, 25, 26, 29, 30 and 31 give sign-off's slack (setup at the slow corner, hold
+round routed again, three tries at an antenna round and the top's whole
+sign-off run (33), and the spacing round's edge-strip check with the top's
+passing whole run and the start of the run from one commit in an empty
+build folder (34). ``runs/signoff.csv`` holds the main figures of the
+latest whole runs with ``--record``, the partition's of run 32 and the
+top's of run 34. Runs 23, 25, 26, 29, 30 and 31 give sign-off's slack (setup at the slow corner, hold
 at the worst corner). From run
 12 on, WNS, TNS and hold of a run that reached the clock tree are those after
 the tree's repair, and the overflow is the global route's total.

@@ -18,69 +18,67 @@ despreads each user's DRC, ACK and traffic symbols.
 
 ![Routed otemanu_eq](doc/images/otemanu_eq_route.png)
 
-*Run 33's top after its ECO rounds, die 9,350 x 1,285 um: the four
+*Run 34's top after its ECO rounds, die 9,350 x 1,285 um: the four
 `eq_carrier` partitions (light blue, R0, R0, MY, MY), the middle region with
 the solver's logic and its two SRAMs, the west and east end regions, and the
-port buffers in the edge strips. The partition of run 32, which run 33
-keeps, is in `doc/images/eq_carrier_route.png`. Both are drawn by
-`flow/picture.py`.*
+port buffers in the edge strips. Run 34 changed only routes, so the picture,
+which draws cells, is run 33's byte for byte. The partition of run 32, which
+runs 33 and 34 keep, is in `doc/images/eq_carrier_route.png`. Both are drawn
+by `flow/picture.py`.*
 
 ## Status
 
-The design is **not signed off**. The partition passes its whole sign-off
-run. The top's whole run fails on one TopMetal2 spacing, and two own
-checks miss their targets, the port skew of `clock_metrics` and the kit's
-antenna deck.
-
-Run 32 rebuilt both levels from an empty build folder with the current RTL
-(commit `d2d5b20`), and run 33 rebuilt the top's last ECO round in the same
-build folder. Their records, `runs/32_clean_rebuild.rst` and
-`runs/33_antenna_spacing_rounds.rst`, give each stage's wall time, each
-rerun and its cause, and every figure below.
+The design is **not signed off** as the closure asks. Both levels pass
+their whole sign-off runs, but two of the project's own checks miss their
+targets, the port skew of `clock_metrics` and the kit's antenna deck, and
+the run of `make signoff` from one commit in an empty build folder is not
+finished.
 
 * `eq_carrier`: **SIGNOFF PASS**, whole run with `--record` (29 checks,
   figures in `runs/signoff.csv`), on run 32's layout of commit `6e9c2cd`.
-* `otemanu_eq`: **SIGNOFF FAIL** in its whole run with `--record` on run
-  33's layout. 26 checks passed, among them slack (+0.285 ns setup,
-  +0.036 ns hold), electrical, gatesim, mutants, ir and power. Routing and
-  drc found one TopMetal2 spacing, `net12416` 0.7 um below the north edge's
-  VDD strap at (2947.22, 1275.35) um (row `otemanu_eq:routing`). Lvs and
-  levels passed on the layout and failed only on the pending rows that run
-  32 had left for them, which are now removed.
-* Own checks: `scan_shift`, `four_state`, `mbist_netlist`, `solve_cycles_6`,
-  `flat_timing` and `ir_em` pass. `clock_metrics` misses the port skew
-  (0.537 ns against 0.3 ns), and the kit's antenna deck finds 32
-  markers of Ant.e on TopMetal2 (`antenna_deck`).
+* `otemanu_eq`: **SIGNOFF PASS**, whole run with `--record` (30 checks,
+  goals included) on run 34's layout: +0.285 ns setup, +0.047 ns hold.
+  Run 34 rebuilt only the top's spacing round, with the edge-strip check
+  of commit `845c9ca`, which routed `net12416` away from the north edge's
+  VDD strap (`runs/34_edge_strip_round.rst`).
+* Own checks on run 34's layout: `scan_shift`, `four_state`,
+  `mbist_netlist`, `solve_cycles_6`, `flat_timing` and `ir_em` pass.
+  `clock_metrics` misses the port skew (0.537 ns against 0.3 ns), and the
+  kit's antenna deck finds 30 markers of Ant.e on TopMetal2
+  (`antenna_deck`).
 * Sign-off's antenna check reads each partition as its LEF abstract, so it
   cannot count the metal inside a partition that a net across the edge
   joins. That item stands open as a `tool:` row (`hardened_antennas`), and
   the kit's deck on the merged GDS stands in for it.
-* A top ECO round that buffers the long nets behind the deck's markers was
-  tried in three forms in run 33 and is not in the flow; its record gives
-  the results.
+* `make -j2 signoff` from an empty build folder started at commit
+  `6ebc3af` and was moved to `845c9ca` and `e4d7d49`, each time before
+  any stage that reads a changed file ran. Every database that it had
+  written by 02:34 UTC is byte-identical to run 32's; it had not reached
+  its sign-off runs when these figures were written (run 34's record,
+  section 7).
 
 The partition's figures come from its layout of run 32 (flow of commit
-`6e9c2cd`), the top's from run 33's layout, built by the flow of commit
-`8d6d3f9`, on which the sign-off runs and own checks ran. Of the later
-commits, `f45b7d3` made the spacing round check the whole layout once its
-bands are gone and route the marked nets again, which left both marked
-nets marked and wrote no layout. `76df120` takes that out again and moves
-the ECO rounds onto the shared procs of `flow/eco_common.tcl`, shown
-byte-identical on one round; the rest are records and documents.
-Release 1.0 is not made: it waits for the open rows of `signoff/pending`.
+`6e9c2cd`), the top's from run 34's layout. Run 34 was built from a branch
+of the clone (`e99c41a`) that holds the first ECO rounds in their
+standalone form of `8d6d3f9`, so that only the spacing round ran again;
+its spacing round is main's `845c9ca` byte for byte, and main holds the
+same rounds on the shared procs of `flow/eco_common.tcl`. Of the later
+commits on main, `e4d7d49` changes comments of the spacing round and drops
+an unused variable; the rest are records and documents. Release 1.0 is not made: it
+waits for the sign-off runs of the run from one commit.
 
 ## Targets
 
 The table compares the specification's targets with runs 32 (partition)
-and 33 (top). Earlier runs are in `runs/`.
+and 34 (top). Earlier runs are in `runs/`.
 
-| Target | Specification | Runs 32 and 33 |
+| Target | Specification | Runs 32 and 34 |
 |---|---|---|
 | Partition sign-off, whole run | SIGNOFF PASS | PASS, 29 checks (run 32) |
-| Top sign-off, whole run | SIGNOFF PASS | FAIL: 26 checks passed; routing and drc on one TopMetal2 spacing; lvs and levels passed but failed on stale pending rows (run 33) |
+| Top sign-off, whole run | SIGNOFF PASS | PASS, 30 checks, goals included (run 34) |
 | Partition timing, extracted (slow setup, fast hold) | met; margins at least run 31's +0.141 / +0.060 ns | +0.008 / +0.035 ns (margins missed, `partition_margins`) |
-| Top timing, extracted | met; margins at least run 31's +0.225 / +0.014 ns | +0.285 / +0.036 ns |
-| Flat timing across both levels, both modes | met | setup +0.008 ns, hold +0.050 ns (func) and +0.036 ns (shift) |
+| Top timing, extracted | met; margins at least run 31's +0.225 / +0.014 ns | +0.285 / +0.047 ns |
+| Flat timing across both levels, both modes | met | setup +0.008 ns, hold +0.061 ns (func) and +0.047 ns (shift) |
 | Solve latency, four carriers | 16,384 cycles | 11,495 cycles (12,743 at six users) |
 | Window solved and equalized | 98,304 cycles | 61,287 cycles |
 | Partition utilization | at most 62% | 60.79% |
@@ -89,9 +87,9 @@ and 33 (top). Earlier runs are in `runs/`.
 | Control outputs known after reset | none unknown | none |
 | Memory BIST on the netlist | every memory | 18 of 18; a stuck read bit in `u_carrier2.u_stat_im` is flagged |
 | Static IR drop per rail at 1.25 x peak power | 2% (24 mV) | VDD 3.785 mV, VSS 3.540 mV (both levels together); current density at most 38.76% of the DC limit (top VDD) |
-| Antennas on the merged top GDS (kit deck) | no marker | 32 markers of Ant.e on TopMetal2 (`antenna_deck`) |
+| Antennas on the merged top GDS (kit deck) | no marker | 30 markers of Ant.e on TopMetal2 (`antenna_deck`) |
 | Slew at partition inputs | 2.507 ns, the library's default | 2.960 ns at `u_carrier2/scan_in[3]`, 3 of 1,024 over; no check judges it (`partition_pin_transition`) |
-| Hand-off views against extracted timing | - | within 0.3 ps at both levels and corners (`scripts/liberty_compare.py`, run 33) |
+| Hand-off views against extracted timing | - | within 0.3 ps at both levels and corners (`scripts/liberty_compare.py`, run 34) |
 
 Open items stand in `signoff/pending` with their figures and causes.
 
