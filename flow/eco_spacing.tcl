@@ -383,20 +383,6 @@ proc subtract_boxes {rects cuts} {
   return $rects
 }
 
-# shapes on a layer of every signal net but the given ones, as
-# {xmin ymin xmax ymax}; supply shapes and the cells' pins may lie under an
-# obstruction, since the router does not route them
-proc other_signal_shapes {block layer skip} {
-  set boxes {}
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [lsearch -exact $skip [$net getName]] >= 0} continue
-    foreach box [wire_shapes $net $layer] {
-      lappend boxes [lrange $box 1 end]
-    }
-  }
-  return $boxes
-}
-
 set strips [edge_strips $block]
 set strip_marked [marked_nets $block $strips eco_strips_before]
 puts "eco_spacing: [llength $strip_marked] signal nets marked in the edge strips: [join $strip_marked { }]"
@@ -428,7 +414,10 @@ if {[llength $strip_marked] > 0} {
     set top_layer [[ord::get_db_tech] findLayer $name]
     set spacing [$top_layer getSpacing]
     set cuts {}
-    foreach box [other_signal_shapes $block $top_layer $strip_marked] {
+    # the other signal nets' shapes (kept_boxes above); supply shapes and
+    # the cells' pins may lie under an obstruction, since the router does
+    # not route them
+    foreach box [kept_boxes $block $top_layer $strip_marked] {
       lassign $box x1 y1 x2 y2
       set cut [list [expr {$x1 - $spacing}] [expr {$y1 - $spacing}] [expr {$x2 + $spacing}] [expr {$y2 + $spacing}]]
       if {[boxes_overlap $blocked $cut]} { lappend cuts $cut }
