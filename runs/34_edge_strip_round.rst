@@ -312,10 +312,12 @@ and its effect on port skew was not measured with ``clock_metrics``.
 ``make -j2 signoff`` started at 23:45 UTC in a fresh clone of main at
 ``6ebc3af``, with ``build/`` linked to an empty folder, the partition's
 flow at 8 threads and the top's at 7, at a lower priority than run 34's
-round and sign-off runs. Its clone was moved forward twice, each time
-before any stage that reads a changed file had run: to ``845c9ca`` at
-00:48 and to ``e4d7d49`` (comments of the spacing round) at 02:07, while
-the partition's first ECO round ran. Each stage's stamp holds the content
+round and sign-off runs. Its clone was moved forward three times, each
+time before any stage that reads a changed file had run: to ``845c9ca`` at
+00:48, to ``e4d7d49`` (comments of the spacing round) at 02:07, while the
+partition's first ECO round ran, and to ``7f8b4e4`` (the strips reuse the
+band section's shape proc, which ``duplicates`` found repeated; a trial on
+run 33's layout gave the same 109, 75 and 244 obstructions) at 02:35. Each stage's stamp holds the content
 of what it read, so that a session that ends mid-run resumes from the
 same content.
 

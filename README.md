@@ -51,8 +51,8 @@ finished.
   joins. That item stands open as a `tool:` row (`hardened_antennas`), and
   the kit's deck on the merged GDS stands in for it.
 * `make -j2 signoff` from an empty build folder started at commit
-  `6ebc3af` and was moved to `845c9ca` and `e4d7d49`, each time before
-  any stage that reads a changed file ran. Every database that it had
+  `6ebc3af` and was moved to `845c9ca`, `e4d7d49` and `7f8b4e4`, each
+  time before any stage that reads a changed file ran. Every database that it had
   written by 02:34 UTC is byte-identical to run 32's; it had not reached
   its sign-off runs when these figures were written (run 34's record,
   section 7).
@@ -63,8 +63,9 @@ of the clone (`e99c41a`) that holds the first ECO rounds in their
 standalone form of `8d6d3f9`, so that only the spacing round ran again;
 its spacing round is main's `845c9ca` byte for byte, and main holds the
 same rounds on the shared procs of `flow/eco_common.tcl`. Of the later
-commits on main, `e4d7d49` changes comments of the spacing round and drops
-an unused variable; the rest are records and documents. Release 1.0 is not made: it
+commits on main, `e4d7d49` and `7f8b4e4` change the spacing round's
+comments and let it reuse one proc, without a change of its result on a
+trial; the rest are records and documents. Release 1.0 is not made: it
 waits for the sign-off runs of the run from one commit.
 
 ## Targets
