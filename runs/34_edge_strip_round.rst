@@ -347,25 +347,33 @@ Stage stamps (UTC, end of stage):
      - 01:40
    * - finish
      - 01:16
-     - waits for the partition's ECO
+     - 03:07
    * - ECO rounds
-     - eco1 02:09, eco2 02:28, third round running at 02:34
-     - not started
+     - eco1 02:09, eco2 02:28, eco 02:59
+     - eco1 03:44, eco2 03:59, eco3 04:18; the hold round running at 04:28
 
 Every database compared so far is byte-identical (``cmp``) to run 32's of
 the same stage: for both levels ``1_2_yosys.v``, ``2_floorplan.odb``,
-``3_place.odb``, ``4_cts.odb`` and ``5_route.odb``, the partition's
-``6_final.odb``, and the partition's first ECO round's ``6_final.odb``,
-which the shared procs of ``flow/eco_common.tcl`` made this time, and its
-second round's. The GDS files differ in their bytes from run 32's; their
+``3_place.odb``, ``4_cts.odb``, ``5_route.odb`` and ``6_final.odb``, and
+the ``6_final.odb`` of each ECO round finished so far, which the shared
+procs of ``flow/eco_common.tcl`` made this time: the partition's three
+(``eco1``, ``eco2``, ``eco``) and the top's first three (``eco1``,
+``eco2``, ``eco3``). The GDS files differ in their bytes from run 32's; their
 content was not compared.
 
-At 02:34 UTC the run was in the partition's third ECO round. The top's
-layout stages through routing were done; its finish stage waits for the
-partition's final GDS, and its five ECO rounds, both sign-off runs and the
-own checks were still to come. When the session ends, the run stops with
-it; the next session starts ``make -j2 signoff`` again in the same clone
-and folder, and the stamps decide what runs again.
+The partition's whole sign-off run with ``--record`` started at 03:01 UTC
+on that byte-identical layout, beside the top's ECO rounds. At 04:28 every
+check that had ended had passed, among them slack, electrical, routing,
+lvs, gatesim, power, ir and mutants (3,174 s); drc, which took 5,602 s in
+run 32, was still running, and the run's verdict was not known when this
+record was written.
+
+At 04:28 UTC the top was in its hold round, with the spacing round, the
+merge, the extraction, the top's sign-off run and the own checks still to
+come. When the session ends, the run stops with it; the next session
+starts ``make -j2 signoff`` again in the same clone and folder, and the
+stamps decide what runs again: every stage and round above with a stamp
+is kept, and a stage that was cut off runs again from its start.
 
 8. Not run
 ==========

@@ -503,4 +503,7 @@ CI alone, which took 15 to 20 minutes on an idle machine.
    * - ``725991b``
      - 15 min
      - none (run 33's records)
+   * - ``7bc301b``
+     - 20 min
+     - the run from one commit at a lower priority (run 34's records)
 

@@ -53,9 +53,11 @@ finished.
 * `make -j2 signoff` from an empty build folder started at commit
   `6ebc3af` and was moved to `845c9ca`, `e4d7d49` and `7f8b4e4`, each
   time before any stage that reads a changed file ran. Every database that it had
-  written by 02:34 UTC is byte-identical to run 32's; it had not reached
-  its sign-off runs when these figures were written (run 34's record,
-  section 7).
+  written by 04:28 UTC is byte-identical to run 32's, the partition's
+  final layout and the top's first three ECO rounds included. The
+  partition's sign-off run on it had passed every check that had ended,
+  with drc still running, and the top's last two rounds and sign-off run
+  were still to come (run 34's record, section 7).
 
 The partition's figures come from its layout of run 32 (flow of commit
 `6e9c2cd`), the top's from run 34's layout. Run 34 was built from a branch
