@@ -689,6 +689,8 @@ module eq_carrier
     .window_index    (window_index),
     .taps_done_valid (taps_done_valid),
     .taps_done_bank  (taps_done_bank),
+    .stats_done      (stats_done),
+    .stats_bank      (stats_bank),
     .rd_valid        (rd_valid),
     .rd_bank         (rd_bank),
     .rd_addr         (rd_addr),

@@ -15,6 +15,8 @@ module fir
   input  logic [15:0]                 window_index,
   input  logic                        taps_done_valid,
   input  logic                        taps_done_bank,
+  input  logic                        stats_done,
+  input  logic                        stats_bank,
 
   // sample buffer read port
   output logic                        rd_valid,
@@ -91,9 +93,13 @@ module fir
   // Window bookkeeping
   // ---------------------------------------------------------------------------
   // Each bank holds at most one closed window, waiting for its taps (closed)
-  // or for the sequencer (pending).
+  // or for the sequencer (pending). A window whose statistics event has been
+  // sent before the next window's first chip is complete (bank_complete); a
+  // TAPS_DONE for it is kept (bank_early) and makes it pending when it closes.
   logic [1:0]       bank_closed;
   logic [1:0]       bank_pending;
+  logic [1:0]       bank_complete;
+  logic [1:0]       bank_early;
   logic [1:0][15:0] bank_window;
   logic [1:0]       bank_history;
   logic             seen_window;
@@ -106,6 +112,8 @@ module fir
   logic        overrun_active;
   logic        overrun_waiting;
   logic        history_lost;
+  logic        taps_early;
+  logic        close_early;
 
   assign new_bank = window_index[0];
   // A window in its last drain has issued every user-chip and is not overrun.
@@ -113,6 +121,11 @@ module fir
   assign overrun_active = window_start && (state != S_IDLE) && (active_bank == new_bank) && !stop &&
                           !((state == S_DRAIN) && last_pass);
   assign overrun_waiting = window_start && (bank_closed[new_bank] || bank_pending[new_bank]);
+
+  // TAPS_DONE for a complete window that has not closed yet
+  assign taps_early  = taps_done_valid && bank_complete[taps_done_bank];
+  // the window that closes now has its taps already
+  assign close_early = bank_early[!new_bank] || (taps_early && (taps_done_bank == !new_bank));
 
   always_comb begin
     start_bank = bank_pending[0] ? 1'b0 : 1'b1;
@@ -125,20 +138,32 @@ module fir
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      bank_closed  <= '0;
-      bank_pending <= '0;
-      bank_window  <= '0;
-      bank_history <= '0;
-      seen_window  <= 1'b0;
+      bank_closed   <= '0;
+      bank_pending  <= '0;
+      bank_complete <= '0;
+      bank_early    <= '0;
+      bank_window   <= '0;
+      bank_history  <= '0;
+      seen_window   <= 1'b0;
     end else if (enable_rise) begin
-      bank_closed  <= '0;
-      bank_pending <= '0;
-      seen_window  <= 1'b0;
+      bank_closed   <= '0;
+      bank_pending  <= '0;
+      bank_complete <= '0;
+      bank_early    <= '0;
+      seen_window   <= 1'b0;
     end else begin
+      // statistics event of a window that has not closed
+      if (stats_done && seen_window && !bank_closed[stats_bank] && !bank_pending[stats_bank]) begin
+        bank_complete[stats_bank] <= 1'b1;
+      end
+
       // taps complete
       if (taps_done_valid && bank_closed[taps_done_bank]) begin
         bank_closed[taps_done_bank]  <= 1'b0;
         bank_pending[taps_done_bank] <= 1'b1;
+      end
+      if (taps_early) begin
+        bank_early[taps_done_bank] <= 1'b1;
       end
 
       // sequencer takes a window
@@ -148,13 +173,17 @@ module fir
 
       // window k-1 closes, window k-2 loses its bank
       if (window_start) begin
-        bank_closed[new_bank]   <= 1'b0;
-        bank_pending[new_bank]  <= 1'b0;
-        bank_history[new_bank]  <= seen_window;
-        seen_window             <= 1'b1;
+        bank_closed[new_bank]    <= 1'b0;
+        bank_pending[new_bank]   <= 1'b0;
+        bank_complete[new_bank]  <= 1'b0;
+        bank_early[new_bank]     <= 1'b0;
+        bank_complete[!new_bank] <= 1'b0;
+        bank_early[!new_bank]    <= 1'b0;
+        bank_history[new_bank]   <= seen_window;
+        seen_window              <= 1'b1;
         if (seen_window) begin
-          bank_closed[!new_bank]  <= 1'b1;
-          bank_pending[!new_bank] <= 1'b0;
+          bank_closed[!new_bank]  <= !close_early;
+          bank_pending[!new_bank] <= close_early;
           bank_window[!new_bank]  <= window_index - 16'd1;
         end
       end

@@ -72,7 +72,9 @@ module sample_buffer (
       chips_stored  <= '0;
     end else begin
       write_pending <= pair_done;
-      if (!running || first_chip) begin
+      // cleared where a run begins and held while the carrier is disabled, so
+      // that a window being equalized still reads the chips already stored
+      if (first_chip) begin
         chips_stored <= '0;
       end else if (write_pending) begin
         chips_stored <= chips_stored + 26'd2;
