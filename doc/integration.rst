@@ -136,12 +136,15 @@ budgets assume that they are wired by abutment.
 
 The budgets below are those of the block's constraints in each mode. An input
 delay is the time taken outside the block before the port, and an output
-delay the time taken outside after it. Every delay is counted from the clock
-edge at the block's own registers, at the register whose arrival lies nearest
-the mean of that clock's registers, and not from the clock port. The budgets
-therefore assume that the external registers of these paths are clocked in
-step with the block's registers, and the block's insertion delay is found in
-its timing views (Section 9).
+delay the time taken outside after it. A delay on the core clock is counted
+from the clock edge at the block's own registers, at the register whose
+arrival lies nearest the mean of that clock's registers, and not from the
+clock port. These budgets therefore assume that the external registers of
+these paths are clocked in step with the block's registers, and the block's
+insertion delay is found in its timing views (Section 9). A delay on the
+AXI4-Lite port is counted from the edge of ``clk_axi_port`` at the
+``axi_aclk`` port, which clocks the master. That port is driven from a leaf
+of the divided clock's tree, so its edge comes with the AXI registers'.
 
 Both modes take a clock uncertainty of 0.25 ns for setup and 0.05 ns for hold,
 derates of 0.95 (early) and 1.05 (late) and a fanout limit of 8. Every input,
@@ -177,12 +180,12 @@ The budgets of the functional mode are listed below.
      - 3.8 / 0.0
      - 10
    * - ``axi_*`` inputs except ``axi_aresetn``
-     - ``clk_axi``
+     - ``clk_axi_port``
      - 8.5 / 0.0
      - -
      - -
    * - ``axi_*`` outputs except ``axi_aclk``
-     - ``clk_axi``
+     - ``clk_axi_port``
      - -
      - 8.5 / 0.0
      - 20

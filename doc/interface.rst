@@ -31,8 +31,11 @@ otherwise.
 
 The ports are listed below by edge. An input budget is the external delay
 before the port and an output budget the external delay after it, both at the
-maximum, measured from the named clock at the port. The minimum external delay
-is 0 throughout. The budgets assume a driver of ``sg13g2_buf_4`` and a load of
+maximum. The AXI4-Lite budgets are measured from the edge of ``clk_axi_port``
+at the ``axi_aclk`` port, which clocks the master. The budgets of the core
+clock are measured from the edge of ``clk_core`` at the block's registers
+(Otemanu-EQ Integration Notes, section 3). The minimum external delay is 0
+throughout. The budgets assume a driver of ``sg13g2_buf_4`` and a load of
 10 fF, or 20 fF on the AXI4-Lite port.
 
 .. list-table::

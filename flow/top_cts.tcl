@@ -22,8 +22,8 @@ if {[info commands ::orfs_detailed_placement] eq ""} {
 # on the divided clock's net. The tree builder takes any buffer on a clock
 # net for a tree that is already built, and skipped the whole clk_axi
 # domain (CTS-0105), which left 225 registers on one unbuffered net with
-# 5 ns of skew. The buffer is taken off the net for the tree builder and put
-# back on its root in top_cts_post.tcl.
+# 5 ns of skew. The buffer is taken off the net for the tree builder and
+# hung on a leaf of the built tree in top_cts_post.tcl.
 set ::forwarded_clock_buffer ""
 set ::forwarded_clock_net ""
 set port [[ord::get_db_block] findBTerm axi_aclk]

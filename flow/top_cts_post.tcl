@@ -1,6 +1,6 @@
 # ------------------------------------------------------------------------------
 # top_cts_post.tcl
-# Forwarded clock back on its root, the west region's core clock, repair
+# Forwarded clock on a leaf, the west region's core clock, repair
 # ------------------------------------------------------------------------------
 
 set block  [ord::get_db_block]
@@ -9,8 +9,59 @@ set net    [$block findNet $::forwarded_clock_net]
 if {$buffer eq "NULL" || $net eq "NULL"} {
   error "top_cts_post: $::forwarded_clock_buffer or $::forwarded_clock_net is gone"
 }
-[$buffer findITerm A] connect $net
-puts "top_cts_post: $::forwarded_clock_buffer back on $::forwarded_clock_net"
+
+# The AXI budgets count from the edge at axi_aclk. On the divided clock's
+# root that edge led the AXI registers' by the tree's insertion delay, so the
+# port buffer is hung on the leaf of the tree nearest to it instead, where
+# the edge comes with the registers' own.
+set leaves {}
+set front [list $net]
+while {[llength $front] > 0} {
+  set next {}
+  foreach tree_net $front {
+    set below 0
+    foreach iterm [$tree_net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[string match "sg13g2_buf_*" [[$inst getMaster] getName]]} {
+        set out [[$inst findITerm X] getNet]
+        if {$out ne "NULL"} {
+          lappend next $out
+          incr below
+        }
+      }
+    }
+    if {$below == 0 && $tree_net ne $net} { lappend leaves $tree_net }
+  }
+  set front $next
+}
+
+lassign [$buffer getLocation] bx by
+set leaf ""
+foreach tree_net $leaves {
+  set loads 0
+  set driver ""
+  foreach iterm [$tree_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } else {
+      incr loads
+    }
+  }
+  if {$driver eq "" || $loads >= 8} continue
+  lassign [$driver getLocation] dx dy
+  set distance [expr {abs($dx - $bx) + abs($dy - $by)}]
+  if {$leaf eq "" || $distance < $nearest} {
+    set leaf    $tree_net
+    set nearest $distance
+  }
+}
+if {$leaf eq ""} {
+  error "top_cts_post: no leaf of $::forwarded_clock_net with room for $::forwarded_clock_buffer ([llength $leaves] leaves)"
+}
+[$buffer findITerm A] connect $leaf
+puts [format "top_cts_post: %s on leaf %s of %s, %.1f um away" $::forwarded_clock_buffer [$leaf getName] \
+  $::forwarded_clock_net [expr {double($nearest) / [$block getDbUnitsPerMicron]}]]
 
 # ------------------------------------------------------------------------------
 # Trunks of the core clock

@@ -111,13 +111,13 @@ reason = "every register is a 32-bit word, so the byte offset within a word is n
 scheme = "reset"
 from   = ["rst_n"]
 to     = ["u_core_sync.stage1_n"]
-reason = "core reset, asserted asynchronously and released through its synchronizer"
+reason = "core reset, asynchronous input, asserted and released on clk through its two-stage synchronizer"
 
 [[crossing]]
 scheme = "reset"
 from   = ["axi_aresetn"]
 to     = ["u_axi_sync.stage1_n"]
-reason = "AXI reset, asserted asynchronously and released through its synchronizer"
+reason = "AXI reset, asynchronous input, asserted and released on clk through its two-stage synchronizer"
 
 [[crossing]]
 scheme = "other"

@@ -134,11 +134,12 @@ foreach port $axi_inputs {
   }
 }
 
-set axi [at_mean_arrival clk_axi]
-set_input_delay  {*}$axi -max 8.5 $axi_inputs_timed
-set_input_delay  {*}$axi -min 0.0 $axi_inputs_timed
-set_output_delay {*}$axi -max 8.5 $axi_outputs
-set_output_delay {*}$axi -min 0.0 $axi_outputs
+# The AXI4-Lite master is clocked by axi_aclk, so its budgets count from the
+# forwarded clock's edge at that port, with the latency that the tree gives it.
+set_input_delay  -clock clk_axi_port -max 8.5 $axi_inputs_timed
+set_input_delay  -clock clk_axi_port -min 0.0 $axi_inputs_timed
+set_output_delay -clock clk_axi_port -max 8.5 $axi_outputs
+set_output_delay -clock clk_axi_port -min 0.0 $axi_outputs
 
 # ------------------------------------------------------------------------------
 # AXI reset retiming
@@ -146,7 +147,9 @@ set_output_delay {*}$axi -min 0.0 $axi_outputs
 
 # axi_retime_n is a clk_core register whose load enable is ~u_clk_div.phase_q,
 # and phase_q toggles with divided_q, so it changes only on the core edge that
-# raises clk_axi. Its paths into the AXI registers' resets, and through them to
-# the AXI outputs, therefore have two core periods (proof by that structure).
-set_multicycle_path -setup 2 -start -from [get_cells axi_retime_n*]
-set_multicycle_path -hold  1 -start -from [get_cells axi_retime_n*]
+# raises clk_axi. Its paths to endpoints captured by clk_axi (the AXI
+# registers' resets and inputs) and by clk_axi_port (through those resets to
+# the AXI outputs) therefore have two core periods (proof by that structure).
+# Its paths to clk_core registers of the register bridge keep one period.
+set_multicycle_path -setup 2 -start -from [get_cells axi_retime_n*] -to [get_clocks {clk_axi clk_axi_port}]
+set_multicycle_path -hold  1 -start -from [get_cells axi_retime_n*] -to [get_clocks {clk_axi clk_axi_port}]
