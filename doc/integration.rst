@@ -505,7 +505,8 @@ registers below.
    * - 0x024
      - ``MBIST_STATUS``
      - RO
-     - [0] done, [1] fail, [8:4] failing memory index. Cleared by a start
+     - [0] done, [1] fail, [8:4] failing memory index, 0 when no memory
+       failed. Cleared by a start
 
 The test overwrites every SRAM, and the block does not check that the
 carriers are idle. It is run as follows.

@@ -385,9 +385,9 @@ sequence and failing-memory index in the same part (Memory BIST controller).
 The 12-bit byte address space holds the top registers at 0x000 to 0x1FF, the
 registers of carrier c at 0x400 + 0x200 c + 4 x offset, and the statistics
 debug window at 0xC00 to 0xFFF. Every other address reads 0, ignores writes
-and responds OKAY. Write strobes of the top registers apply per byte, and any
-write clears SOLVE_CYCLES_MAX. Every top register is cleared by the core
-reset.
+and responds OKAY. Write strobes of the top registers apply per byte, and
+SOLVE_CYCLES_MAX is cleared by a write as its row of the register map states.
+Every top register is cleared by the core reset.
 
 7. Carrier registers
 ====================
@@ -520,10 +520,16 @@ below.
      - The old value is copied, the new one waits for the next commit
    * - CTRL.ENABLE
      - Acts at once. Falling stops chip counting and discards the window in
-       progress, and a window being equalized stops when it needs chips that
-       no longer arrive. Rising stops any equalization without an overrun,
-       clears the delay line, the equalizer's queue and the window count of
-       STATUS, and waits for the next sync chip
+       progress. A window being equalized goes on with the chips already
+       stored and stops only where it needs a chip that has not arrived. A
+       window whose last chip has arrived and whose window event has been
+       sent, but which has not closed because the next window's first chip
+       came after the fall, is solved and counted in SOLVE_COUNT but never
+       equalized. Rising stops any equalization without an overrun, clears
+       the delay line, the equalizer's queue, including closed windows that
+       still wait for their taps, whose TAPS_DONE is then ignored, and the
+       window count of STATUS, and waits for the next sync chip. Words
+       already in the symbol FIFO leave normally
    * - CTRL.SYM_SHIFT
      - Taken at the next header
    * - LC_INIT
@@ -542,8 +548,12 @@ below.
 
 A TAPS_DONE write with bank b starts the equalization of the most recent
 closed window in bank b, provided that its equalization has not started and
-its bank has not been overwritten. Any other TAPS_DONE write is ignored,
-including one for the bank whose window is being equalized. A window whose
+its bank has not been overwritten. A TAPS_DONE with bank b that arrives after
+the window event of the window in bank b but before that window closes
+(a chip gap longer than one solve) is kept, and the window starts when the
+next window's first chip closes it. Any other TAPS_DONE write is ignored,
+including one for the bank whose window is being equalized and one for a bank
+whose window has not yet sent its window event. A window whose
 TAPS_DONE arrives while the other bank's window is being equalized waits and
 starts as soon as that window has ended. When both banks wait, the older
 window starts first.

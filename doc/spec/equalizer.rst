@@ -19,7 +19,11 @@ All arithmetic up to the rounding is exact.
 Window k closes when window k+1 starts. A write of TAPS_DONE with bank b
 starts the equalization of the most recent closed window in bank b, provided
 that its equalization has not started yet and its bank has not been
-overwritten. Any other TAPS_DONE write is ignored.
+overwritten. A TAPS_DONE with bank b that comes after the window event of
+the window in bank b (Section 2.2.3) but before that window closes is kept,
+and the window's equalization starts when it closes. Any other TAPS_DONE
+write is ignored, among them one for a bank whose window has not yet sent its
+window event.
 
 Each bank holds at most one window that waits for the equalizer. A window
 whose taps arrive while the other bank's window is still being equalized is
@@ -251,7 +255,10 @@ specified. Words already in the FIFO leave normally.
 2.4.7 Enable
 ~~~~~~~~~~~~
 
-When ENABLE rises, a window being equalized stops without an overrun, the
-queue of waiting windows is cleared, and chip counting starts again at the
-next sync. While ENABLE is low no chips arrive, so a pass that waits for chips
-of the next window stays stopped until ENABLE rises again.
+When ENABLE falls, a window being equalized goes on with the chips already
+stored. No chips arrive while ENABLE is low, so a pass that waits for a chip
+of the next window that has not arrived stays stopped until ENABLE rises
+again. When ENABLE rises, a window being equalized stops without an overrun,
+the equalizer's queue is cleared, including closed windows that still wait
+for their taps, whose TAPS_DONE is then ignored, and chip counting starts
+again at the next sync. Words already in the symbol FIFO leave normally.

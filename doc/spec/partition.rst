@@ -295,7 +295,8 @@ below. Bits not listed read 0, and writes to them are ignored.
      - STATUS
      - RO, W1C
      - 0
-     - [0] running, [1] overrun (sticky, write 1 to clear), [31:16] windows
+     - [0] running, 1 from the sync chip that starts window 0 until ENABLE
+       falls, [1] overrun (sticky, write 1 to clear), [31:16] windows
        started since ENABLE last went from 0 to 1, modulo 65,536
    * - 0x02
      - LC_INIT_LO
@@ -367,9 +368,8 @@ below. Bits not listed read 0, and writes to them are ignored.
 
 Offsets 0x0E and 0x0F + 8u, the blocks of users u >= ``NUM_USERS`` and every
 other unmapped offset read 0 and ignore writes. Write-only registers read 0.
-CTRL, STATUS, LC_INIT and the commands act at once. SYM_SHIFT is used by the
-despreader as it stands, so it should be changed only while the carrier is
-disabled.
+CTRL, STATUS, LC_INIT and the commands act at once. SYM_SHIFT is taken when a
+window's header is written and holds for the whole window.
 
 The per-user fields (the masks, COVER, DELAY and the user's USER_EN bit) are
 staged. The datapath uses only the active set, which is copied from the staged

@@ -233,9 +233,10 @@ capture writes the same macro, so a read waits at most one cycle in every 96.
 Read data arrives two cycles after the grant.
 
 ``chips_stored`` gives n + 1 for the newest chip in memory, where n is the
-chip index of Section 2.1.1 taken modulo 2^26. It is held at 0 until the
-sync chip and whenever the carrier is disabled, and advances by two with
-every pair written. A chip that is the even member of
+chip index of Section 2.1.1 taken modulo 2^26. It is 0 from reset, is
+cleared at the sync chip that begins a run, and advances by two with every
+pair written. It holds its value while the carrier is disabled, so that a
+window being equalized can still read every chip already stored. A chip that is the even member of
 its pair is therefore counted only after its odd partner has arrived. The FIR
 compares its own chip index with ``chips_stored`` modulo 2^26.
 

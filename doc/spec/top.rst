@@ -326,9 +326,9 @@ addresses in the top range read 0 and ignore writes.
      - ``SOLVE_CYCLES_MAX``
      - RO, WC
      - 0
-     - Largest solve time since reset or since the last write. Any write
-       clears it, and a solve that ends in the same cycle becomes the new
-       maximum
+     - Largest solve time since reset or since the last write to it. Any
+       write to this register clears it, whatever its strobes, and a solve
+       that ends in the same cycle becomes the new maximum
    * - 0x018
      - ``SOLVE_COUNT``
      - RO
@@ -344,8 +344,8 @@ addresses in the top range read 0 and ignore writes.
      - ``MBIST_STATUS``
      - RO
      - 0
-     - [0] done, [1] fail, [8:4] failing memory index (Section 2.6.8). Cleared
-       by a start
+     - [0] done, [1] fail, [8:4] failing memory index (Section 2.6.8), 0 when
+       no memory failed. Cleared by a start
    * - 0x030
      - ``STAT_SEL``
      - RW
@@ -397,7 +397,8 @@ w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0 and up r0, with all-zero and
 all-one words, which takes 2,560 cycles. Read data is captured at the macro
 pins and compared two cycles after the read. The controller then waits for the
 MBIST done event of every carrier, reads each carrier's ``MBIST_RESULT``
-(0x41) and sets ``done``.
+(0x41) and sets ``done``. A done event that arrives while the controller is
+idle is ignored.
 
 The failing memory index numbers the 18 SRAMs as shown below. When several
 memories fail, ``MBIST_STATUS`` reports the lowest index. A carrier whose
