@@ -151,5 +151,8 @@ set_output_delay -clock clk_axi_port -min 0.0 $axi_outputs
 # registers' resets and inputs) and by clk_axi_port (through those resets to
 # the AXI outputs) therefore have two core periods (proof by that structure).
 # Its paths to clk_core registers of the register bridge keep one period.
-set_multicycle_path -setup 2 -start -from [get_cells axi_retime_n*] -to [get_clocks {clk_axi clk_axi_port}]
-set_multicycle_path -hold  1 -start -from [get_cells axi_retime_n*] -to [get_clocks {clk_axi clk_axi_port}]
+# The paths are named through the register's output net, because the flow's
+# scan replacement recreates the register and an exception on the old
+# instance would be written out with an empty -from.
+set_multicycle_path -setup 2 -start -through [get_nets axi_retime_n] -to [get_clocks {clk_axi clk_axi_port}]
+set_multicycle_path -hold  1 -start -through [get_nets axi_retime_n] -to [get_clocks {clk_axi clk_axi_port}]
