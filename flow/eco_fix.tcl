@@ -68,7 +68,7 @@ puts "eco_fix: [llength $violations] routing violations of the round before, net
 
 snapshot_layout
 remove_fillers
-source $::env(FASTROUTE_TCL)
+source $::env(FLOW_SCRIPTS)/eco_layers.tcl
 
 global_route -start_incremental
 

@@ -104,7 +104,7 @@ foreach entry $close {
 # ------------------------------------------------------------------------------
 
 remove_fillers
-source $::env(FASTROUTE_TCL)
+source $::env(FLOW_SCRIPTS)/eco_layers.tcl
 
 # A band also ends the layer's spacing short of any other supply shape on
 # the layer: the top's VSS and VDD straps stand in pairs 4 um apart, and a

@@ -70,6 +70,11 @@ export ABC_CLOCK_PERIOD_IN_PS = 8477
 export REMOVE_ABC_BUFFERS  = 1
 export MAKE_TRACKS         = $(FLOW_SCRIPTS)/tracks.tcl
 export FASTROUTE_TCL       = $(FLOW_SCRIPTS)/fastroute.tcl
+# Metal3 is derated less in the top's global route, where the edge strips
+# are short of horizontal tracks (flow/top_global_route.tcl), and the ECO
+# rounds' incremental routes keep that derating (flow/eco_layers.tcl).
+export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)/top_global_route.tcl
+export ECO_LAYER_ADJUSTMENTS = Metal3 0.30
 export POST_FLOORPLAN_TCL  = $(FLOW_SCRIPTS)/scan_replace.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/top_macros.tcl
 export TAPCELL_TCL         = $(FLOW_SCRIPTS)/top_cut_rows.tcl
