@@ -76,6 +76,8 @@
       "+test=reset_both",
       "+test=registers",
       "+test=backpressure",
+      "+test=chip_gap",
+      "+test=enable_fall",
       "+test=mask_rewrite",
       "+test=late_enable",
       "+test=solver_range",

@@ -806,6 +806,9 @@ module otemanu_eq_tb;
   int     reg_next;
   logic   stream_stop;
 
+  // cycles from the slot before, for slots that come later than nominal
+  int     chip_gap [int];
+
   initial begin
     slot_now    = -1;
     stream_stop = 1'b0;
@@ -822,8 +825,9 @@ module otemanu_eq_tb;
     if (any) core_cycles(WRITE_SETTLE);
   endtask
 
-  // Slots are presented every 96 cycles. A register write due before a slot
-  // pauses all four streams, which the sample port allows.
+  // Slots are presented every 96 cycles, or later where chip_gap says so. A
+  // register write due before a slot pauses all four streams, which the
+  // sample port allows.
   task automatic play(input int first, input int last);
     longint next_cycle;
     next_cycle = cycle;
@@ -844,7 +848,7 @@ module otemanu_eq_tb;
         smp_sync[c]  = 1'b0;
         smp_data[c]  = 32'($urandom);
       end
-      next_cycle = slot_cycle[s] + CHIP_CYCLES - 1;
+      next_cycle = slot_cycle[s] + (chip_gap.exists(s + 1) ? chip_gap[s + 1] : CHIP_CYCLES) - 1;
     end
   endtask
 
@@ -1440,6 +1444,132 @@ module otemanu_eq_tb;
   endtask
 
   // ===========================================================================
+  // chip_gap: taps back before the next window's first chip
+  // ===========================================================================
+
+  // Gaps before the first chip of windows 1 and 2, from the chip before. One
+  // solve takes about 2,900 cycles after the event at chip 1023 + 365, so the
+  // short gap brings back only the first carrier's taps in time and the long
+  // gap all four carriers'.
+  localparam int SHORT_GAP     = 4_169;
+  localparam int LONG_GAP      = 37_000;
+  localparam int GAP_READ_LEAD = 200;
+
+  // SOLVE_COUNT is read just ahead of a late slot to show the taps came first
+  task automatic check_solved_before(input int slot, input int solves);
+    logic [31:0] data;
+    wait (slot_now >= slot - 1);
+    while (cycle < slot_cycle[slot - 1] + chip_gap[slot] - GAP_READ_LEAD) @(negedge clk);
+    axi_read(A_SOLVE_COUNT, data);
+    if (slot_now >= slot || int'(data) < solves) begin
+      fail($sformatf("SOLVE_COUNT %0d before slot %0d, expected at least %0d solves before it", data, slot, solves));
+    end
+    $display("note: SOLVE_COUNT %0d at cycle %0d, slot %0d due at cycle %0d", data, cycle, slot,
+             slot_cycle[slot - 1] + chip_gap[slot]);
+  endtask
+
+  task automatic run_chip_gap();
+    string name;
+    int    window_start [3];
+    watchdog_cycles = 400_000;
+    if (!$value$plusargs("case=%s", name)) name = "workload";
+    load_case(name);
+    for (int c = 0; c < CARRIERS; c++) if (win_count[c] > 2) win_count[c] = 2;
+
+    // late first chips of windows 1 and 2
+    for (int w = 0; w < 3; w++) window_start[w] = sync_slot[0] + WINDOW_CHIPS * w;
+    chip_gap[window_start[1]] = SHORT_GAP;
+    chip_gap[window_start[2]] = LONG_GAP;
+
+    monitor_reset();
+    monitor_on = 1'b1;
+    program_case();
+    fork
+      play(0, window_start[2] + MAX_DELAY_CHIPS);
+      begin
+        check_solved_before(window_start[1], 1);
+        check_solved_before(window_start[2], 2 * CARRIERS);
+      end
+    join
+
+    // windows 0 and 1 complete, no overrun
+    wait_windows(2, 120_000);
+    check_symbols_complete(2);
+    check_status_after_case();
+    check_no_overrun();
+    check_solver_after_case();
+  endtask
+
+  // ===========================================================================
+  // enable_fall: ENABLE cleared after window 0 has every chip it reads
+  // ===========================================================================
+
+  // ENABLE falls after chip 1024 + 86, well past the 1024 + 35 that window 0
+  // reads. The first two carriers solved are then in their first pass, and
+  // the taps of the other two come back while ENABLE is low. Window 1 must
+  // stay silent for QUIET_CYCLES after the last window 0 has ended.
+  localparam int CHIPS_BEFORE_FALL = 86;
+  localparam int QUIET_CYCLES      = 4_000;
+
+  task automatic run_enable_fall();
+    logic [31:0] data;
+    logic [31:0] ctrl [CARRIERS];
+    string       name;
+    int          equalizing;
+    int          waiting;
+    watchdog_cycles = 250_000;
+    if (!$value$plusargs("case=%s", name)) name = "workload";
+    load_case(name);
+    for (int c = 0; c < CARRIERS; c++) if (win_count[c] > 1) win_count[c] = 1;
+
+    // CTRL as programmed, with ENABLE cleared
+    for (int c = 0; c < CARRIERS; c++) begin
+      ctrl[c] = CTRL_RESET;
+      for (int i = 0; i < reg_count; i++) begin
+        if (reg_lines[i][43:32] == carrier_address(c, R_CTRL)) ctrl[c] = reg_lines[i][31:0];
+      end
+      ctrl[c][0] = 1'b0;
+    end
+
+    monitor_reset();
+    monitor_on = 1'b1;
+    program_case();
+    play(0, sync_slot[0] + WINDOW_CHIPS + CHIPS_BEFORE_FALL);
+
+    // chips stop, then ENABLE falls
+    equalizing = 0;
+    for (int c = 0; c < CARRIERS; c++) if (header_seen[c][0] && remaining[c][0] > 0) equalizing++;
+    for (int c = 0; c < CARRIERS; c++) axi_write(carrier_address(c, R_CTRL), ctrl[c]);
+    core_cycles(WRITE_SETTLE);
+    waiting = 0;
+    for (int c = 0; c < CARRIERS; c++) if (!header_seen[c][0]) waiting++;
+    axi_read(A_SOLVE_COUNT, data);
+    $display("note: ENABLE low at cycle %0d, %0d carriers equalizing, %0d waiting for taps, SOLVE_COUNT %0d", cycle,
+             equalizing, waiting, data);
+    if (equalizing == 0 || waiting == 0 || int'(data) + waiting != CARRIERS) begin
+      fail("ENABLE did not fall with one carrier equalizing window 0 and another waiting for its taps");
+    end
+
+    // window 0 completes, window 1 is discarded without a header
+    wait_windows(1, 80_000);
+    core_cycles(QUIET_CYCLES);
+    check_symbols_complete(1);
+    check_no_overrun();
+    for (int c = 0; c < CARRIERS; c++) begin
+      if (header_seen[c][1] || received[c] != win_size[c][0] + 1) begin
+        fail($sformatf("carrier %0d: %0d words in all, expected the %0d of window 0 alone", c, received[c],
+                       win_size[c][0] + 1));
+      end
+      axi_read(carrier_address(c, R_STATUS), data);
+      if (data[1] !== 1'b0 || data[31:16] !== 16'd2) begin
+        fail($sformatf("carrier %0d: STATUS %08h after ENABLE fell, expected overrun 0 and 2 windows started", c,
+                       data));
+      end
+    end
+    check_solver_after_case();
+  endtask
+
+  // ===========================================================================
   // mbist: all 18 memories
   // ===========================================================================
 
@@ -2007,6 +2137,8 @@ module otemanu_eq_tb;
       "reset_both":   run_reset_both();
       "registers":    run_registers();
       "backpressure": run_backpressure();
+      "chip_gap":     run_chip_gap();
+      "enable_fall":  run_enable_fall();
       "mask_rewrite": run_mask_rewrite();
       "late_enable":  run_late_enable();
       "solver_range": run_solver_range();
