@@ -1444,7 +1444,7 @@ module otemanu_eq_tb;
   endtask
 
   // ===========================================================================
-  // chip_gap: taps back before the next window's first chip
+  // chip_gap: taps back before a late first chip, then ENABLE falls
   // ===========================================================================
 
   // Gaps before the first chip of windows 1 and 2, from the chip before. One
@@ -1454,6 +1454,13 @@ module otemanu_eq_tb;
   localparam int SHORT_GAP     = 4_169;
   localparam int LONG_GAP      = 37_000;
   localparam int GAP_READ_LEAD = 200;
+
+  // ENABLE falls after chip 3072 + 86, well past the 3072 + 35 that window 2
+  // reads. The first two carriers solved are then in their first pass of
+  // window 2, and the taps of the other two come back while ENABLE is low.
+  // Window 3 must stay silent for QUIET_CYCLES after the last window 2 ends.
+  localparam int CHIPS_BEFORE_FALL = 86;
+  localparam int QUIET_CYCLES      = 4_000;
 
   // SOLVE_COUNT is read just ahead of a late slot to show the taps came first
   task automatic check_solved_before(input int slot, input int solves);
@@ -1469,58 +1476,34 @@ module otemanu_eq_tb;
   endtask
 
   task automatic run_chip_gap();
-    string name;
-    int    window_start [3];
-    watchdog_cycles = 400_000;
-    if (!$value$plusargs("case=%s", name)) name = "workload";
-    load_case(name);
-    for (int c = 0; c < CARRIERS; c++) if (win_count[c] > 2) win_count[c] = 2;
-
-    // late first chips of windows 1 and 2
-    for (int w = 0; w < 3; w++) window_start[w] = sync_slot[0] + WINDOW_CHIPS * w;
-    chip_gap[window_start[1]] = SHORT_GAP;
-    chip_gap[window_start[2]] = LONG_GAP;
-
-    monitor_reset();
-    monitor_on = 1'b1;
-    program_case();
-    fork
-      play(0, window_start[2] + MAX_DELAY_CHIPS);
-      begin
-        check_solved_before(window_start[1], 1);
-        check_solved_before(window_start[2], 2 * CARRIERS);
-      end
-    join
-
-    // windows 0 and 1 complete, no overrun
-    wait_windows(2, 120_000);
-    check_symbols_complete(2);
-    check_status_after_case();
-    check_no_overrun();
-    check_solver_after_case();
-  endtask
-
-  // ===========================================================================
-  // enable_fall: ENABLE cleared after window 0 has every chip it reads
-  // ===========================================================================
-
-  // ENABLE falls after chip 1024 + 86, well past the 1024 + 35 that window 0
-  // reads. The first two carriers solved are then in their first pass, and
-  // the taps of the other two come back while ENABLE is low. Window 1 must
-  // stay silent for QUIET_CYCLES after the last window 0 has ended.
-  localparam int CHIPS_BEFORE_FALL = 86;
-  localparam int QUIET_CYCLES      = 4_000;
-
-  task automatic run_enable_fall();
     logic [31:0] data;
     logic [31:0] ctrl [CARRIERS];
     string       name;
+    int          window_start [4];
     int          equalizing;
     int          waiting;
-    watchdog_cycles = 250_000;
+    int          words;
+    watchdog_cycles = 500_000;
     if (!$value$plusargs("case=%s", name)) name = "workload";
     load_case(name);
-    for (int c = 0; c < CARRIERS; c++) if (win_count[c] > 1) win_count[c] = 1;
+
+    // four windows on one sync, with chips past the fall
+    for (int w = 0; w < 4; w++) window_start[w] = sync_slot[0] + WINDOW_CHIPS * w;
+    for (int c = 0; c < CARRIERS; c++) begin
+      if (win_count[c] < 4 || sync_slot[c] != sync_slot[0]) begin
+        fail($sformatf("case %s: carrier %0d needs four windows and the sync of carrier 0", name, c));
+        finish_run();
+      end
+      win_count[c] = 3;
+    end
+    if (window_start[3] + CHIPS_BEFORE_FALL >= slots) begin
+      fail($sformatf("case %s: %0d slots, too few for the ENABLE fall", name, slots));
+      finish_run();
+    end
+
+    // late first chips of windows 1 and 2
+    chip_gap[window_start[1]] = SHORT_GAP;
+    chip_gap[window_start[2]] = LONG_GAP;
 
     // CTRL as programmed, with ENABLE cleared
     for (int c = 0; c < CARRIERS; c++) begin
@@ -1534,35 +1517,49 @@ module otemanu_eq_tb;
     monitor_reset();
     monitor_on = 1'b1;
     program_case();
-    play(0, sync_slot[0] + WINDOW_CHIPS + CHIPS_BEFORE_FALL);
+    fork
+      play(0, window_start[3] + CHIPS_BEFORE_FALL);
+      begin
+        check_solved_before(window_start[1], 1);
+        check_solved_before(window_start[2], 2 * CARRIERS);
+
+        // Windows 0 and 1 complete, no overrun. The wait ends 32 chips before
+        // window 3, so that the STATUS reads still see three windows started.
+        while (!windows_complete(2) && slot_now < window_start[3] - 32) core_cycles(64);
+        check_symbols_complete(2);
+        check_status_after_case();
+      end
+    join
 
     // chips stop, then ENABLE falls
     equalizing = 0;
-    for (int c = 0; c < CARRIERS; c++) if (header_seen[c][0] && remaining[c][0] > 0) equalizing++;
+    for (int c = 0; c < CARRIERS; c++) if (header_seen[c][2] && remaining[c][2] > 0) equalizing++;
     for (int c = 0; c < CARRIERS; c++) axi_write(carrier_address(c, R_CTRL), ctrl[c]);
     core_cycles(WRITE_SETTLE);
     waiting = 0;
-    for (int c = 0; c < CARRIERS; c++) if (!header_seen[c][0]) waiting++;
+    for (int c = 0; c < CARRIERS; c++) if (!header_seen[c][2]) waiting++;
     axi_read(A_SOLVE_COUNT, data);
     $display("note: ENABLE low at cycle %0d, %0d carriers equalizing, %0d waiting for taps, SOLVE_COUNT %0d", cycle,
              equalizing, waiting, data);
-    if (equalizing == 0 || waiting == 0 || int'(data) + waiting != CARRIERS) begin
-      fail("ENABLE did not fall with one carrier equalizing window 0 and another waiting for its taps");
+    if (equalizing == 0 || waiting == 0 || int'(data) + waiting != 3 * CARRIERS) begin
+      fail("ENABLE did not fall with one carrier equalizing window 2 and another waiting for its taps");
     end
 
-    // window 0 completes, window 1 is discarded without a header
-    wait_windows(1, 80_000);
+    // window 2 completes, window 3 is discarded without a header
+    wait_windows(3, 80_000);
     core_cycles(QUIET_CYCLES);
-    check_symbols_complete(1);
+    check_symbols_complete(3);
     check_no_overrun();
     for (int c = 0; c < CARRIERS; c++) begin
-      if (header_seen[c][1] || received[c] != win_size[c][0] + 1) begin
-        fail($sformatf("carrier %0d: %0d words in all, expected the %0d of window 0 alone", c, received[c],
-                       win_size[c][0] + 1));
+      words = 0;
+      for (int w = 0; w < 3; w++) words += win_size[c][w] + 1;
+      if (header_seen[c][3] || received[c] != words) begin
+        fail($sformatf("carrier %0d: %0d words in all, expected the %0d of windows 0 to 2 alone", c, received[c],
+                       words));
       end
       axi_read(carrier_address(c, R_STATUS), data);
-      if (data[1] !== 1'b0 || data[31:16] !== 16'd2) begin
-        fail($sformatf("carrier %0d: STATUS %08h after ENABLE fell, expected overrun 0 and 2 windows started", c,
+      if (data[1:0] !== 2'b00 || data[31:16] !== 16'd4) begin
+        fail($sformatf("carrier %0d: STATUS %08h after ENABLE fell, expected 4 windows and bits [1:0] clear", c,
                        data));
       end
     end
@@ -2138,7 +2135,6 @@ module otemanu_eq_tb;
       "registers":    run_registers();
       "backpressure": run_backpressure();
       "chip_gap":     run_chip_gap();
-      "enable_fall":  run_enable_fall();
       "mask_rewrite": run_mask_rewrite();
       "late_enable":  run_late_enable();
       "solver_range": run_solver_range();
