@@ -65,10 +65,10 @@
     "plusargs": [
       "+test=workload",
       "+test=reset_core",
-      "+test=reset_axi",
       "+test=reset_both",
       "+test=registers",
       "+test=backpressure",
+      "+test=chip_gap",
       "+test=mask_rewrite",
       "+test=late_enable",
       "+test=solver_range",
