@@ -60,9 +60,14 @@ define carrier_stage
 	  $(CARRIER_FLOW) $(2) && action=record && $(CARRIER_STAGE) $(1); fi
 endef
 
+# The partition's outline is fixed at RTL freeze, as the specification's
+# die-area goal states. outline.py still reports the outline that the
+# netlist would give.
+CARRIER_DIE := 1985.28 1254.96
+
 synth-carrier:
 	$(call carrier_stage,synth,do-yosys-canonicalize do-yosys do-1_synth)
-	python3 flow/outline.py --netlist $(CARRIER_RESULTS)/1_2_yosys.v --liberty $(STDCELL_TYP) \
+	python3 flow/outline.py --netlist $(CARRIER_RESULTS)/1_2_yosys.v --liberty $(STDCELL_TYP) --die $(CARRIER_DIE) \
 	  --lef $(SRAM_LEF)/RM_IHPSG13_1P_512x64_c2_bm_bist.lef $(SRAM_LEF)/RM_IHPSG13_2P_512x32_c2_bm_bist.lef \
 	  --output $(CARRIER_WORK)/outline.new
 	@cmp -s $(CARRIER_WORK)/outline.new $(CARRIER_WORK)/outline.mk || mv $(CARRIER_WORK)/outline.new $(CARRIER_WORK)/outline.mk

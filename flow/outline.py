@@ -72,6 +72,8 @@ def main():
     parser.add_argument("--east", type=float, default=40.0)
     parser.add_argument("--channel", type=float, default=40.0)
     parser.add_argument("--top-edge", type=float, default=3 * ROW_HEIGHT)
+    parser.add_argument("--die", type=float, nargs=2, metavar=("WIDTH", "HEIGHT"),
+                        help="frozen die size (um), in place of the one derived here")
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
 
@@ -120,6 +122,14 @@ def main():
 
     die_width = round(snap_up(core_width + 2 * args.margin_x, GRID), 3)
     die_height = round(snap_up(core_height + 2 * args.margin_y, GRID), 3)
+    derived = f"# derived die {die_width:.3f} x {die_height:.3f} um"
+
+    # The outline was frozen with the RTL, so a later netlist keeps it and
+    # only its utilization moves.
+    if args.die:
+        die_width, die_height = args.die
+        core_width = die_width - 2 * args.margin_x
+        core_height = die_height - 2 * args.margin_y
     core = (args.margin_x, args.margin_y, args.margin_x + core_width, args.margin_y + core_height)
     utilization = std_area / (core_width * core_height - blocked)
     chip_width = regions + 4 * die_width
@@ -130,6 +140,7 @@ def main():
         f"# core {core_width:.2f} x {core_height:.2f} um, {blocked:.0f} um2 under SRAMs and halos",
         f"# utilization {100 * utilization:.1f}%",
         f"# die {chip_width:.0f} x {chip_height:.0f} um ({chip_width / chip_height:.2f}:1)",
+        derived,
         f"export DIE_AREA  = 0 0 {die_width:.3f} {die_height:.3f}",
         "export CORE_AREA = " + " ".join(f"{value:.3f}" for value in core),
     ]
