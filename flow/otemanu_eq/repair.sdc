@@ -17,12 +17,14 @@ set_false_path -hold -from [get_ports scan_en]
 # by 4.7 ns against clk_core's input reference.
 set_false_path -hold -from [get_ports scan_in*]
 
-# The flow's sessions load both corners, in which clk_axi takes the slow
-# corner's latency up to its divider at the fast one too. The removal of the
-# AXI registers' resets from axi_retime_n then read short, and the repair
-# after the tree padded axi_retime_n with eight delay cells (5.3 ns slow),
-# which cost the single-cycle paths from the same register into the register
-# bridge 0.047 ns (run 37). With the padding in place the fast corner alone
-# read +4.2 ns of removal slack, so no padding is needed; sign-off judges
-# these checks one corner at a time.
-set_false_path -hold -through [get_nets axi_retime_n] -to [get_clocks clk_axi]
+# The flow's two-corner sessions give clk_axi the slow corner's latency up
+# to its divider at the fast corner too. The removal of the AXI registers'
+# resets from axi_retime_n then read short there, and the repair after the
+# tree padded axi_retime_n with eight delay cells (5.3 ns slow), which cost
+# the single-cycle paths from the same register into the register bridge
+# 0.047 ns (run 37). The cut applies to those sessions only. The hold round
+# loads the fast corner alone (HOLD_CLOCKS set) and sees this removal,
+# which sign-off read 0.081 ns short on run 37b while the cut held there too.
+if {![info exists ::env(HOLD_CLOCKS)]} {
+  set_false_path -hold -through [get_nets axi_retime_n] -to [get_clocks clk_axi]
+}
