@@ -413,6 +413,40 @@ produce the figure.
      - 2
      - -
      - -
+   * - 37a
+     - both
+     - rebuild with the window fixes and the AXI constraints: top global
+       route overflow 2 in the north strip (Metal3 then derated by 0.30);
+       partition sign-off 27 checks passed, the die-area goal failed on an
+       outline three sites wider; top's spacing round stopped
+     - +0.025
+     - 0.000
+     - +0.058
+     - 2, then 0
+     - 0
+     - -
+   * - 37b
+     - ``eq_carrier``
+     - rebuild with the frozen outline: whole sign-off with ``--record``,
+       SIGNOFF PASS (28 checks)
+     - +0.080
+     - 0.000
+     - +0.041
+     - 0
+     - 0
+     - -
+   * - 37b
+     - ``otemanu_eq``
+     - rebuild from synthesis on the new partition: global route without
+       overflow (Metal3 at 0.30); whole run fails ``slack`` (setup on the
+       solver's result path, removal from ``axi_retime_n``), the rest not
+       ended when recorded
+     - -0.029
+     - -
+     - -0.081
+     - 0
+     - -
+     - -
 
 2. Records
 ==========
@@ -454,8 +488,11 @@ sign-off run (33), and the spacing round's edge-strip check with the top's
 passing whole run and the start of the run from one commit in an empty
 build folder (34), that run from one commit, the layouts of release 1.0
 (35), and a trial of the top's tree balanced to the partition's mean
-register latency (36). ``runs/signoff.csv`` holds the main figures of the
-latest whole runs with ``--record``, which run 35 wrote again unchanged. Runs 23, 25, 26, 29, 30 and 31 give sign-off's slack (setup at the slow corner, hold
+register latency (36), and both levels rebuilt with the equalizer's window
+fixes, the AXI4-Lite constraints and the frozen partition outline (37).
+``runs/signoff.csv`` holds the main figures of the
+latest whole runs with ``--record``: the partition's from run 37b, the
+top's from run 35, since run 37b's top run had not ended when recorded. Runs 23, 25, 26, 29, 30 and 31 give sign-off's slack (setup at the slow corner, hold
 at the worst corner). From run
 12 on, WNS, TNS and hold of a run that reached the clock tree are those after
 the tree's repair, and the overflow is the global route's total.
@@ -525,4 +562,11 @@ CI alone, which took 15 to 20 minutes on an idle machine.
      - 16 min
      - none (release 1.0's records; the release commit ``2e174f1`` differs
        from it only in the two lines that name it)
+   * - ``39520f1``
+     - 29 min
+     - run 37a's partition sign-off and top ECO rounds, CI at the lowest
+       priority
+   * - ``83a462b``
+     - 12 min
+     - run 37b's partition and top layout stages, CI at the lowest priority
 

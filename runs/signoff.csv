@@ -3,18 +3,18 @@ eq_carrier,bench_busy_end_ns,1.82888e+06
 eq_carrier,bench_busy_start_ns,1.75594e+06
 eq_carrier,bench_solve_cycles,11495
 eq_carrier,bench_window_cycles,61287
-eq_carrier,cell_area_um2,1.10128e+06
+eq_carrier,cell_area_um2,1.0983e+06
 eq_carrier,core_area_um2,2.46446e+06
 eq_carrier,die_area_um2,2.49145e+06
 eq_carrier,excepted_endpoints,0
 eq_carrier,exceptions,4
-eq_carrier,hold_slack_ns,0.035123
+eq_carrier,hold_slack_ns,0.041313
 eq_carrier,period_ns,8.477
-eq_carrier,power_mw,46.3454
-eq_carrier,setup_slack_ns,0.008262
-eq_carrier,synth_cells,86248
-eq_carrier,timed_endpoints,41124
-eq_carrier,wire_length_um,3.64568e+06
+eq_carrier,power_mw,45.964
+eq_carrier,setup_slack_ns,0.079718
+eq_carrier,synth_cells,86335
+eq_carrier,timed_endpoints,41148
+eq_carrier,wire_length_um,3.62282e+06
 otemanu_eq,bench_busy_end_ns,1.82888e+06
 otemanu_eq,bench_busy_start_ns,1.75594e+06
 otemanu_eq,bench_solve_cycles,11495

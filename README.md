@@ -18,63 +18,73 @@ despreads each user's DRC, ACK and traffic symbols.
 
 ![Routed otemanu_eq](doc/images/otemanu_eq_route.png)
 
-*The top of release 1.0 (run 35), die 9,350 x 1,285 um: the four
-`eq_carrier` partitions (light blue, R0, R0, MY, MY), the middle region with
-the solver's logic and its two SRAMs, the west and east end regions, and the
-port buffers in the edge strips. The partition is in
-`doc/images/eq_carrier_route.png`. Both are drawn by `flow/picture.py` from
-run 35's final databases.*
+*The top of run 37, die 9,350 x 1,285 um: the four `eq_carrier` partitions
+(light blue, R0, R0, MY, MY), the middle region with the solver's logic and
+its two SRAMs, the west and east end regions, and the port buffers in the
+edge strips. The partition is in `doc/images/eq_carrier_route.png`. Both are
+drawn by `flow/picture.py` from run 37's final databases.*
 
 ## Status
 
-**Release 1.0** is commit `2e174f1`, tagged `v1.0`; `doc/release.rst`
-lists what it holds and what stays open. Its figures come from run 35,
-`make -j2 signoff` in an empty build folder, whose design, constraint, flow
-and sign-off configuration files are those of commit `7f8b4e4`
-(`runs/35_one_commit_signoff.rst`).
+The figures below come from run 37 (`runs/37_window_fix_rebuild.rst`), both
+levels built in an empty build folder from the design, constraint, flow and
+sign-off files of commit `83a462b`. Release 1.0 (commit `2e174f1`, tag
+`v1.0`, `doc/release.rst`) predates the equalizer repairs of run 37 and
+loses symbols in two legal cases that the chip testbench's run `chip_gap`
+checks.
 
-The design is **not signed off** as the closure defines it. Both levels pass
-their whole sign-off runs, but two of the project's own checks miss their
-targets:
+The design is **not signed off** as the closure defines it:
 
-* `eq_carrier`: **SIGNOFF PASS**, 28 checks, with `--record`.
-* `otemanu_eq`: **SIGNOFF PASS**, 29 checks, goals included, with `--record`.
-* Own checks: `scan_shift`, `four_state`, `mbist_netlist`, `solve_cycles_6`,
-  `flat_timing` and `ir_em` pass; `clock_metrics` misses the port skew
-  (0.537 ns against 0.3 ns) and the kit's antenna deck finds 30 markers of
-  Ant.e on TopMetal2 (`antenna_deck`).
+* `eq_carrier`: **SIGNOFF PASS**, 28 checks, with `--record`; its bench
+  holds `chip_gap`.
+* `otemanu_eq`: **not signed off**. Its whole run fails `slack` (3 of 42
+  items): setup misses by 0.029 ns on solver paths (`u_solver.u_result` to
+  `u_solver.taps`, func, slow) and the removal of the AXI registers' resets
+  from `axi_retime_n` by 0.081 ns (func, fast and typical), which the flow's
+  `repair.sdc` had cut in its fast-corner hold round too. That cut is
+  limited to the two-corner sessions in commit `160579f`, which
+  has not been built yet.
+  Its drc, lvs, gatesim, mutants, rtl, levels and goals had not ended when
+  this record was written (`runs/37_window_fix_rebuild.rst`).
+* The AXI4-Lite budgets, now counted from `clk_axi_port` at the port, are
+  met at every corner of that run: outputs +7.460 ns of setup (slow) and
+  +0.065 ns of hold (`axi_rdata[6]`, fast); inputs, in the `clk_axi` group,
+  at least +2.330 ns of setup and +0.077 ns of hold.
+* Own checks on run 37: `scan_shift`, `four_state`, `mbist_netlist` and
+  `solve_cycles_6` pass; @OWN@
 * Sign-off's antenna check reads each partition as its LEF abstract and
   cannot count the metal inside a partition that a net across its edge
   joins; that item is a `tool:` row (`hardened_antennas`), for which the
-  kit's deck on the merged GDS stands in.
+  kit's deck on the merged GDS stands in. It passed again on run 37's top.
 
-Every open item is in `signoff/pending` with its figure and cause. Commits
-after the release that change no design, constraint, flow or sign-off file
-leave these figures standing; a trial on the branch `trial/port-skew` (run
-36) is not part of the release.
+Every open item is in `signoff/pending` with its figure and cause. The
+top's DRC in its whole run takes the kit's main rules without its extra
+rules (`extra_rules = false` in `signoff/otemanu_eq.toml`), which the tool
+allows at this size; the partition's whole run keeps them, so each
+partition copy inside the top has passed them and the top's own cells and
+wiring have not.
 
 ## Targets
 
-From run 35 (commit `7f8b4e4`); earlier runs are in `runs/`.
+From run 37 (commit `83a462b`); earlier runs are in `runs/`. A dash
+means that the check had not ended when this record was written.
 
-| Target | Specification | Run 35 |
+| Target | Specification | Run 37 |
 |---|---|---|
 | Partition sign-off, whole run | SIGNOFF PASS | PASS, 28 checks |
-| Top sign-off, whole run | SIGNOFF PASS | PASS, 29 checks, goals included |
-| Partition timing, extracted (slow setup, fast hold) | met; margins at least run 31's +0.141 / +0.060 ns | +0.008 / +0.035 ns (margins missed, `partition_margins`) |
-| Top timing, extracted | met; margins at least run 31's +0.225 / +0.014 ns | +0.285 / +0.047 ns |
-| Flat timing across both levels, both modes | met | setup +0.008 ns, hold +0.061 ns (func) and +0.047 ns (shift) |
+| Top sign-off, whole run | SIGNOFF PASS | FAIL on `slack` (3 of 42 items); drc, lvs, gatesim, mutants and goals not ended |
+| Partition timing, extracted (slow setup, fast hold) | met; margins at least run 31's +0.141 / +0.060 ns | +0.080 / +0.041 ns (margins missed, `partition_margins`) |
+| Top timing, extracted | met; margins at least run 31's +0.225 / +0.014 ns | setup -0.029 ns (slow), removal -0.081 ns (fast), hold of the other checks at least +0.061 ns (missed, `otemanu_eq:slack`) |
+| Flat timing across both levels, both modes | met | @FLAT@ |
 | Solve latency, four carriers | 16,384 cycles | 11,495 cycles (12,743 at six users) |
 | Window solved and equalized | 98,304 cycles | 61,287 cycles |
-| Partition utilization | at most 62% | 60.79% |
-| Port skew, top to partition register | 0.3 ns (Otemanu-EQ Specification, section 4) | 0.537 ns slow, 0.287 ns fast (missed, `clock_metrics`); partition to partition 0.148 ns |
-| Scan chains within 10% of their mean | every chain | 23 chains of 1,750 to 1,793 (mean 1,786.8) |
+| Port skew, top to partition register | 0.3 ns (Otemanu-EQ Specification, section 4) | @SKEW@ |
+| Scan chains within 10% of their mean | every chain | 23 chains of 1,750 to 1,793 (mean 1,787.5) |
 | Control outputs known after reset | none unknown | none |
 | Memory BIST on the netlist | every memory | 18 of 18 |
-| Static IR drop per rail at 1.25 x peak power | 2% (24 mV) | VDD 3.785 mV, VSS 3.540 mV (both levels together); current density at most 38.76% of the DC limit (top VDD, Metal1) |
-| Antennas on the merged top GDS (kit deck) | no marker | 30 markers of Ant.e on TopMetal2 (`antenna_deck`) |
-| Slew at partition inputs | 2.507 ns, the library's default | 2.960 ns at `u_carrier2/scan_in[3]`, 3 of 1,024 over, read on run 34's identical layout; no check judges it (`partition_pin_transition`) |
-| Hand-off views against extracted timing | - | within 0.3 ps at both levels and corners (`scripts/liberty_compare.py`) |
+| Static IR drop per rail at 1.25 x peak power | 2% (24 mV) | - (`ir_em` reads both whole runs; run 35: VDD 3.785 mV, VSS 3.540 mV) |
+| Antennas on the merged top GDS (kit deck) | no marker | - (the deck takes about 90 min; run 35's GDS had 30 markers, `antenna_deck`) |
+| Hand-off views against extracted timing | - | not built for run 37 (`make handoff`) |
 
 ## Repository
 
