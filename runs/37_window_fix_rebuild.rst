@@ -240,7 +240,12 @@ Own checks on run 37, each started alone once the top's SPEFs existed:
    * - ``solve_cycles_6``
      - PASS
      - 12,743 cycles at six users
-@OWNROWS@
+   * - ``flat_timing``, ``clock_metrics``
+     - not ended
+     - started one after the other at about 21:15
+   * - ``antenna_deck``, ``ir_em``
+     - not run to the end
+     - the deck started at 21:04; ``ir_em`` waits for the top's whole run
 
 5. Open items
 =============
