@@ -240,9 +240,16 @@ Own checks on run 37, each started alone once the top's SPEFs existed:
    * - ``solve_cycles_6``
      - PASS
      - 12,743 cycles at six users
-   * - ``flat_timing``, ``clock_metrics``
-     - not ended
-     - started one after the other at about 21:15
+   * - ``flat_timing``
+     - FAIL
+     - func: setup -0.029 ns (slow), hold and removal -0.081 ns (fast), the
+       top's two paths; shift: setup +4.351 ns, hold +0.055 ns
+   * - ``clock_metrics``
+     - FAIL
+     - port skew 0.444 ns at the slow corner against 0.3 ns (from
+       ``u_carrier0/u_ft_outer.rb_rsp_valid_q`` to ``u_reg_bridge.credit``),
+       0.236 ns fast; partition to partition 0.309 ns slow, 0.144 ns fast;
+       utilization 60.62% (partition) and 42.63% (top)
    * - ``antenna_deck``, ``ir_em``
      - not run to the end
      - the deck started at 21:04; ``ir_em`` waits for the top's whole run

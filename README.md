@@ -51,8 +51,10 @@ The design is **not signed off** as the closure defines it:
   +0.065 ns of hold (`axi_rdata[6]`, fast); inputs, in the `clk_axi` group,
   at least +2.330 ns of setup and +0.077 ns of hold.
 * Own checks on run 37: `scan_shift`, `four_state`, `mbist_netlist` and
-  `solve_cycles_6` pass; `flat_timing`, `clock_metrics`, `ir_em` and
-  the kit's antenna deck had not ended when this record was written.
+  `solve_cycles_6` pass; `flat_timing` misses by the same two paths as the
+  top's run (`flat_timing`), and `clock_metrics` misses the port skew
+  (0.444 ns against 0.3 ns); `ir_em` and the kit's antenna deck had not
+  ended when this record was written.
 * Sign-off's antenna check reads each partition as its LEF abstract and
   cannot count the metal inside a partition that a net across its edge
   joins; that item is a `tool:` row (`hardened_antennas`), for which the
@@ -76,10 +78,10 @@ means that the check had not ended when this record was written.
 | Top sign-off, whole run | SIGNOFF PASS | FAIL on `slack` (3 of 42 items); drc, lvs, gatesim, mutants and goals not ended |
 | Partition timing, extracted (slow setup, fast hold) | met; margins at least run 31's +0.141 / +0.060 ns | +0.080 / +0.041 ns (margins missed, `partition_margins`) |
 | Top timing, extracted | met; margins at least run 31's +0.225 / +0.014 ns | setup -0.029 ns (slow), removal -0.081 ns (fast), hold of the other checks at least +0.061 ns (missed, `otemanu_eq:slack`) |
-| Flat timing across both levels, both modes | met | - (not ended; run 35: setup +0.008 ns, hold +0.061 / +0.047 ns) |
+| Flat timing across both levels, both modes | met | setup -0.029 ns, hold and removal -0.081 ns (func); shift setup +4.351 ns, hold +0.055 ns (missed, `flat_timing`) |
 | Solve latency, four carriers | 16,384 cycles | 11,495 cycles (12,743 at six users) |
 | Window solved and equalized | 98,304 cycles | 61,287 cycles |
-| Port skew, top to partition register | 0.3 ns (Otemanu-EQ Specification, section 4) | - (not ended; run 35: 0.537 ns slow, missed, `clock_metrics`) |
+| Port skew, top to partition register | 0.3 ns (Otemanu-EQ Specification, section 4) | 0.444 ns slow, 0.236 ns fast (missed, `clock_metrics`); partition to partition 0.309 ns slow, 0.144 ns fast |
 | Scan chains within 10% of their mean | every chain | 23 chains of 1,750 to 1,793 (mean 1,787.5) |
 | Control outputs known after reset | none unknown | none |
 | Memory BIST on the netlist | every memory | 18 of 18 |
