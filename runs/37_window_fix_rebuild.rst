@@ -130,7 +130,7 @@ documents. Wall times from the flow's logs:
      - 20:02 to about 21:05
    * - Whole sign-off run
      - 20:02 to 20:57 (3,284 s)
-     - from 21:04, not ended (section 4)
+     - 21:04 to 21:30
 
 The top's global route ended with no overflow (Metal3 at 0.30). The
 partition's three ECO rounds ended at +0.093, -0.013 and +0.038 ns of
@@ -215,8 +215,21 @@ sessions; it changes the top's tree stage and every ECO round, and has not
 been built. The setup miss of 0.029 ns on the solver's result path was not
 repaired by the two-corner rounds, whose setup repair stops on the
 two-corner reading of the first register of chain 20 (-1.216 ns, section
-4 above). The rest of the top's run (drc, lvs, gatesim, mutants, rtl,
-levels, goals) had not ended when this record was written.
+4 above). The run ended at 21:30 with two more failures:
+
+.. code-block:: text
+
+   FAIL  routing      5 of 6 items passed, 1016 s
+           fail rules/Metal_Spacing/TopMetal1: 1 in .../routing/violations.txt: scan_in[11] at 771.250 844.065 um
+   FAIL  drc          3 of 4 items passed, 1274 s
+           fail rule/TM1.b: 1 of '5.22. TM1.b: Min. TopMetal1 space or notch: 1.64
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        3 of 3 items passed, 0 s
+   SIGNOFF FAIL otemanu_eq (not signed off): 26 passed; failed: routing, drc, slack
+
+The TopMetal1 marker on ``scan_in[11]`` over ``u_carrier0`` was not read
+further. The 18 figures of the run are in ``runs/signoff.csv`` (setup
+-0.029 ns, hold -0.081 ns, power 227.59 mW).
 
 Own checks on run 37, each started alone once the top's SPEFs existed:
 
@@ -258,7 +271,8 @@ Own checks on run 37, each started alone once the top's SPEFs existed:
 =============
 
 * The top is not signed off: the two slack misses above are the row
-  ``otemanu_eq:slack`` of ``signoff/pending``. The next run builds the top
+  ``otemanu_eq:slack`` of ``signoff/pending``, and the TopMetal1 marker the
+  rows ``otemanu_eq:routing`` and ``otemanu_eq:drc``. The next run builds the top
   from its tree stage with ``160579f``'s cut, then its whole run.
 * The top's ECO rounds cannot repair setup while the two-corner reading of
   chain 20's first register stays at -1.2 ns; the setup miss of 0.029 ns

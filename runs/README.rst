@@ -438,14 +438,14 @@ produce the figure.
    * - 37b
      - ``otemanu_eq``
      - rebuild from synthesis on the new partition: global route without
-       overflow (Metal3 at 0.30); whole run fails ``slack`` (setup on the
-       solver's result path, removal from ``axi_retime_n``), the rest not
-       ended when recorded
+       overflow (Metal3 at 0.30); whole run with ``--record`` fails
+       ``slack`` (setup on the solver's result path, removal from
+       ``axi_retime_n``), ``routing`` and ``drc`` (one TopMetal1 marker)
      - -0.029
-     - -
+     - -0.080
      - -0.081
      - 0
-     - -
+     - 1
      - -
 
 2. Records
@@ -491,8 +491,7 @@ build folder (34), that run from one commit, the layouts of release 1.0
 register latency (36), and both levels rebuilt with the equalizer's window
 fixes, the AXI4-Lite constraints and the frozen partition outline (37).
 ``runs/signoff.csv`` holds the main figures of the
-latest whole runs with ``--record``: the partition's from run 37b, the
-top's from run 35, since run 37b's top run had not ended when recorded. Runs 23, 25, 26, 29, 30 and 31 give sign-off's slack (setup at the slow corner, hold
+latest whole runs with ``--record``, both from run 37b. Runs 23, 25, 26, 29, 30 and 31 give sign-off's slack (setup at the slow corner, hold
 at the worst corner). From run
 12 on, WNS, TNS and hold of a run that reached the clock tree are those after
 the tree's repair, and the overflow is the global route's total.

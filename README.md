@@ -43,9 +43,9 @@ The design is **not signed off** as the closure defines it:
   from `axi_retime_n` by 0.081 ns (func, fast and typical), which the flow's
   `repair.sdc` had cut in its fast-corner hold round too. That cut is
   limited to the two-corner sessions in commit `160579f`, which
-  has not been built yet.
-  Its drc, lvs, gatesim, mutants, rtl, levels and goals had not ended when
-  this record was written (`runs/37_window_fix_rebuild.rst`).
+  has not been built yet. The run also fails `routing` and `drc` on one
+  TopMetal1 spacing marker on `scan_in[11]` at (771.250, 844.065) um; its
+  other 26 checks pass, goals and levels included.
 * The AXI4-Lite budgets, now counted from `clk_axi_port` at the port, are
   met at every corner of that run: outputs +7.460 ns of setup (slow) and
   +0.065 ns of hold (`axi_rdata[6]`, fast); inputs, in the `clk_axi` group,
@@ -75,7 +75,7 @@ means that the check had not ended when this record was written.
 | Target | Specification | Run 37 |
 |---|---|---|
 | Partition sign-off, whole run | SIGNOFF PASS | PASS, 28 checks |
-| Top sign-off, whole run | SIGNOFF PASS | FAIL on `slack` (3 of 42 items); drc, lvs, gatesim, mutants and goals not ended |
+| Top sign-off, whole run | SIGNOFF PASS | FAIL: `slack` (3 of 42 items), `routing` and `drc` (one TopMetal1 spacing marker); 26 checks pass |
 | Partition timing, extracted (slow setup, fast hold) | met; margins at least run 31's +0.141 / +0.060 ns | +0.080 / +0.041 ns (margins missed, `partition_margins`) |
 | Top timing, extracted | met; margins at least run 31's +0.225 / +0.014 ns | setup -0.029 ns (slow), removal -0.081 ns (fast), hold of the other checks at least +0.061 ns (missed, `otemanu_eq:slack`) |
 | Flat timing across both levels, both modes | met | setup -0.029 ns, hold and removal -0.081 ns (func); shift setup +4.351 ns, hold +0.055 ns (missed, `flat_timing`) |
@@ -85,7 +85,7 @@ means that the check had not ended when this record was written.
 | Scan chains within 10% of their mean | every chain | 23 chains of 1,750 to 1,793 (mean 1,787.5) |
 | Control outputs known after reset | none unknown | none |
 | Memory BIST on the netlist | every memory | 18 of 18 |
-| Static IR drop per rail at 1.25 x peak power | 2% (24 mV) | - (`ir_em` reads both whole runs; run 35: VDD 3.785 mV, VSS 3.540 mV) |
+| Static IR drop per rail at 1.25 x peak power | 2% (24 mV) | - (`ir_em` not run on run 37; run 35: VDD 3.785 mV, VSS 3.540 mV) |
 | Antennas on the merged top GDS (kit deck) | no marker | - (the deck takes about 90 min; run 35's GDS had 30 markers, `antenna_deck`) |
 | Hand-off views against extracted timing | - | not built for run 37 (`make handoff`) |
 
