@@ -216,9 +216,10 @@ TOP_ECO3_FLOW := $(subst FLOW_VARIANT=base,FLOW_VARIANT=eco3,$(TOP_FLOW))
 TOP_ECO4_FLOW := $(subst FLOW_VARIANT=base,FLOW_VARIANT=eco4,$(TOP_FLOW))
 
 # The hold round (flow/eco_hold.tcl) loads the fast corner alone and repairs
-# the hold of clk_axi, which the two-corner rounds leave out; axi_aresetn
-# gets a delay cell for shift-mode hold (run 32's sign-off: -0.133 ns).
-TOP_HOLD_ROUND := CORNERS=fast HOLD_CLOCKS=clk_axi HOLD_PAD_PORTS=axi_aresetn
+# the hold of clk_axi and clk_axi_port, which the two-corner rounds leave
+# out; axi_aresetn gets a delay cell for shift-mode hold (run 32's
+# sign-off: -0.133 ns).
+TOP_HOLD_ROUND := CORNERS=fast 'HOLD_CLOCKS=clk_axi clk_axi_port' HOLD_PAD_PORTS=axi_aresetn
 
 eco-top: gds-top
 	@action=check; if $(TOP_STAGE) eco; then :; else \

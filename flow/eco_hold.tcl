@@ -9,7 +9,9 @@
 # 13 endpoints on clk_axi short of hold, by up to 0.286 ns at the slow corner
 # and 0.189 ns at the fast one, and the shift-mode input axi_aresetn short by
 # 0.133 ns. This round runs with the fast corner alone (CORNERS=fast), where
-# clk_axi has its own latency, and repairs hold of HOLD_CLOCKS only. A delay
+# clk_axi has its own latency, and repairs hold of HOLD_CLOCKS only (the
+# top's clk_axi and clk_axi_port, the reference of the AXI4-Lite port
+# budgets). A delay
 # cell adds more at the slow corner than at the fast one, and the same paths
 # have over 4.6 ns of setup slack there.
 #

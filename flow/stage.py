@@ -90,6 +90,7 @@ OWN_SETTINGS = {
     "ECO_BUFFER_SLEW":  {"eco"},
     "ECO_BUFFER_CELL":  {"eco"},
     "ECO_HOLD_SKIP_CLOCKS": {"eco"},
+    "ECO_SETUP_SKIP":       {"eco"},
     "ECO_BUFFER_INPUTS":    {"eco"},
     "ECO_SIZING_ONLY":      {"eco"},
     "ECO_HOLD_PADS":        {"eco"},

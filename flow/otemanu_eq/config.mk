@@ -142,8 +142,16 @@ include $(FLOW_SCRIPTS)/backend.mk
 # written as the flow variant "eco". Its session loads both corners, in
 # which clk_axi's hold reads up to 3 ns short from the slow latency up to
 # its divider; it is judged by sign-off with the fast corner alone.
+# The AXI4-Lite port budgets are set against clk_axi_port, which takes
+# clk_axi's latency, so its hold is left out too: on run 37b these rounds
+# read -4.5 ns on the AXI outputs and put 14 hold buffers on them, where
+# sign-off read +0.065 ns with the fast corner alone. The hold round below
+# repairs both clocks with the fast corner alone.
 export ECO_TCL              = $(FLOW_SCRIPTS)/eco.tcl
-export ECO_HOLD_SKIP_CLOCKS = clk_axi
+export ECO_HOLD_SKIP_CLOCKS = clk_axi clk_axi_port
+# Setup of the scan inputs into clk_axi registers is left to sign-off's
+# shift mode (flow/eco.tcl).
+export ECO_SETUP_SKIP       = scan_in*:clk_axi
 # A third round (make eco-top) routes again the nets that the second left
 # with violations, and buffers clock pins whose slow-corner slew passes
 # ECO_CLOCK_SLEW (ns), sign-off's clock slew limit (150 ps, run 28).
