@@ -480,125 +480,38 @@ puts "eco_spacing: no signal wire closer than $space_um um to a wide strap over 
 # two parallel TopMetal1 pieces 0.06 um apart at (771.25, 844.07) um, which
 # drt::check_drc over that box marks (a Metal Spacing of the net to
 # itself), as sign-off's routing and drc checks did. Each net that this
-# round routed is therefore checked over its wire's extent. A marked net
-# loses its wire and gets a new global and detailed route with its marks'
-# layers obstructed over each mark, widened by the layer's width and
-# spacing, less the shapes of other signal nets; a mark left after two such
-# routes stops the round.
-
-# the extent of a net's wire on every layer, in database units
-proc wire_extent {net} {
-  set wire [$net getWire]
-  if {$wire eq "NULL"} { return {} }
-  set it [odb::dbWirePathItr]
-  $it begin $wire
-  set path  [odb::dbWirePath]
-  set shape [odb::dbWirePathShape]
-  set extent {}
-  while {[$it getNextPath $path]} {
-    while {[$it getNextShape $shape]} {
-      set box [$shape cget -shape]
-      if {$extent eq ""} {
-        set extent [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      } else {
-        lassign $extent x1 y1 x2 y2
-        set extent [list [expr {min($x1, [$box xMin])}] [expr {min($y1, [$box yMin])}] \
-                         [expr {max($x2, [$box xMax])}] [expr {max($y2, [$box yMax])}]]
-      }
-    }
-  }
-  return $extent
-}
-
-# marks of the router's check over each listed net's extent that name one of
-# the listed nets, as {net layer xmin ymin xmax ymax} in um
-proc net_marks {block names label} {
-  set marks {}
-  set margin [expr {2 * [$block getDbUnitsPerMicron]}]
-  foreach name $names {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} { error "eco_spacing: no net $name to check" }
-    set extent [wire_extent $net]
-    if {$extent eq ""} { error "eco_spacing: net $name has no wire to check" }
-    lassign $extent x1 y1 x2 y2
-    set box [list [expr {$x1 - $margin}] [expr {$y1 - $margin}] [expr {$x2 + $margin}] [expr {$y2 + $margin}]]
-    set report $::env(REPORTS_DIR)/${label}_[$net getId].rpt
-    file delete -force $report
-    drt::check_drc -box $box -output_file $report -marker_name ${label}_[$net getId]
-    set category [$block findMarkerCategory ${label}_[$net getId]]
-    if {$category eq "NULL"} { error "eco_spacing: the check wrote no marker category for $name" }
-    if {[$category getMarkerCount] == 0} continue
-    if {![file exists $report]} { error "eco_spacing: marks on $name's extent but no report $report" }
-    set handle [open $report]
-    set lines [split [read $handle] "\n"]
-    close $handle
-    set sources {}
-    set parsed 0
-    foreach line $lines {
-      if {[regexp {^\s*srcs:(.*)$} $line -> sources]} continue
-      if {![regexp {^\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $line \
-            -> mx1 my1 mx2 my2 mark_layer]} continue
-      incr parsed
-      foreach {match source} [regexp -all -inline {net:(\S+)} $sources] {
-        if {[lsearch -exact $names $source] >= 0} {
-          lappend marks [list $source $mark_layer $mx1 $my1 $mx2 $my2]
-        }
-      }
-    }
-    if {$parsed != [$category getMarkerCount]} {
-      error "eco_spacing: $parsed of [$category getMarkerCount] marks read from $report"
-    }
-  }
-  return $marks
-}
-
+# round routed is therefore checked over its wire's extent, in a session of
+# its own on the layout as written (flow/eco_marks.tcl), since the check
+# keeps the layout that it first read for the rest of a session. A slot of
+# one net gets a wire of the net along it; any other mark, or a mark left
+# after that, stops the round.
+source $::env(FLOW_SCRIPTS)/eco_marks.tcl
 set routed_again [lsort -unique [concat $nets_to_fix $strip_marked]]
-for {set attempt 1} {1} {incr attempt} {
-  set marks [net_marks $block $routed_again eco_marks_$attempt]
-  foreach mark $marks {
-    puts [format "eco_spacing: mark on %s, %s (%s %s) (%s %s)" {*}$mark]
-  }
-  if {[llength $marks] == 0} {
-    puts "eco_spacing: no mark on the [llength $routed_again] nets routed again"
-    break
-  }
-  if {$attempt > 2} {
-    error "eco_spacing: [llength $marks] marks left on nets routed again"
-  }
-  set marked {}
-  foreach mark $marks {
-    if {[lsearch -exact $marked [lindex $mark 0]] < 0} { lappend marked [lindex $mark 0] }
-  }
-  set mark_obstructions {}
-  foreach mark $marks {
-    lassign $mark name mark_layer mx1 my1 mx2 my2
-    set tech_layer [[ord::get_db_tech] findLayer $mark_layer]
-    if {$tech_layer eq "NULL"} { error "eco_spacing: no layer $mark_layer" }
-    set widen [expr {[$tech_layer getWidth] + [$tech_layer getSpacing]}]
-    set area [list [list [expr {round($mx1 * $dbu) - $widen}] [expr {round($my1 * $dbu) - $widen}] \
-                         [expr {round($mx2 * $dbu) + $widen}] [expr {round($my2 * $dbu) + $widen}]]]
-    set cuts {}
-    foreach box [kept_boxes $block $tech_layer $marked] {
-      lassign $box x1 y1 x2 y2
-      lappend cuts [list [expr {$x1 - [$tech_layer getSpacing]}] [expr {$y1 - [$tech_layer getSpacing]}] \
-                         [expr {$x2 + [$tech_layer getSpacing]}] [expr {$y2 + [$tech_layer getSpacing]}]]
-    }
-    foreach rect [subtract_boxes $area $cuts] {
-      lassign $rect x1 y1 x2 y2
-      lappend mark_obstructions [odb::dbObstruction_create $block $tech_layer $x1 $y1 $x2 $y2]
-    }
-  }
-  puts "eco_spacing: [llength $marked] marked nets to route again with [llength $mark_obstructions] obstructions: [join $marked { }]"
-  foreach name $marked {
-    set wire [[$block findNet $name] getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-  }
-  global_route -congestion_report_file $::env(REPORTS_DIR)/eco_marks_congestion_$attempt.rpt
-  route_with_antenna_repair
-  foreach obstruction $mark_obstructions {
-    odb::dbObstruction_destroy $obstruction
+set marks [marks_in_own_session $routed_again eco_marks_before]
+set filled 0
+set others {}
+foreach mark $marks {
+  lassign $mark name mark_layer mx1 my1 mx2 my2 net_count other_sources
+  puts [format "eco_spacing: mark on %s, %s (%s %s) (%s %s)" $name $mark_layer $mx1 $my1 $mx2 $my2]
+  if {$net_count == 1 && $other_sources == 0 && [fill_slot $block [lrange $mark 0 5]]} {
+    incr filled
+  } else {
+    lappend others $mark
   }
 }
+if {[llength $others] > 0} {
+  error "eco_spacing: [llength $others] marks on nets routed again that are no slot of one net"
+}
+if {$filled > 0} {
+  set left [marks_in_own_session $routed_again eco_marks_after]
+  foreach mark $left {
+    puts [format "eco_spacing: mark left on %s, %s (%s %s) (%s %s)" {*}[lrange $mark 0 5]]
+  }
+  if {[llength $left] > 0} {
+    error "eco_spacing: [llength $left] marks left on nets routed again after $filled slots were joined"
+  }
+}
+puts "eco_spacing: no mark on the [llength $routed_again] nets routed again ($filled slots joined)"
 
 # ------------------------------------------------------------------------------
 # Fill and result
