@@ -317,11 +317,12 @@ if {[info exists ::env(ECO_HOLD_SKIP_CLOCKS)]} {
 
 # Setup from the ports in ECO_SETUP_SKIP (ports:clock) to registers of the
 # clock named is left out of this session's repair. Scan inputs feed only
-# scan-data pins, which the functional mode never selects; this session
-# times them only because the flow leaves scan_en free, and sign-off's
-# shift mode times them against clk_shift. The top's chain 20 begins on a
-# clk_axi register behind three hold pads (ECO_HOLD_PADS), and this session
-# read it at -1.2 ns, where sign-off's shift mode read +9.4 ns (run 37b).
+# scan-data pins, which the functional mode never selects. The top's chain
+# 20 begins on a clk_axi register behind three hold pads (ECO_HOLD_PADS).
+# This session, with both corners loaded, gives clk_axi the slow corner's
+# latency up to its divider at the fast corner too, and read that setup at
+# -1.2 ns, where sign-off, one corner at a time, read +2.330 ns in
+# functional mode and at least +9.4 ns in shift mode (run 37b).
 # repair_timing then spent its passes on that endpoint: the solver's path
 # from u_result.write_data[4] to taps[2][0] kept -0.029 ns at sign-off.
 if {[info exists ::env(ECO_SETUP_SKIP)]} {
@@ -332,7 +333,7 @@ if {[info exists ::env(ECO_SETUP_SKIP)]} {
     set from [get_ports $ports]
     if {[llength $from] == 0} { error "eco: setup skip entry '$entry' names no port" }
     set_false_path -setup -from $from -to [get_clocks $clock]
-    puts "eco: setup from $ports to $clock left to sign-off's shift mode"
+    puts "eco: setup from $ports to $clock left to the one-corner sign-off"
   }
 }
 

@@ -149,8 +149,9 @@ include $(FLOW_SCRIPTS)/backend.mk
 # repairs both clocks with the fast corner alone.
 export ECO_TCL              = $(FLOW_SCRIPTS)/eco.tcl
 export ECO_HOLD_SKIP_CLOCKS = clk_axi clk_axi_port
-# Setup of the scan inputs into clk_axi registers is left to sign-off's
-# shift mode (flow/eco.tcl).
+# Setup of the scan inputs into clk_axi registers, which these rounds read
+# 3.5 ns short of sign-off for the same reason, is left to sign-off
+# (flow/eco.tcl).
 export ECO_SETUP_SKIP       = scan_in*:clk_axi
 # A third round (make eco-top) routes again the nets that the second left
 # with violations, and buffers clock pins whose slow-corner slew passes
