@@ -447,6 +447,28 @@ produce the figure.
      - 0
      - 1
      - -
+   * - 38
+     - ``eq_carrier``
+     - run 37b's layout kept; whole sign-off with ``--record`` again,
+       SIGNOFF PASS (28 checks)
+     - +0.080
+     - 0.000
+     - +0.041
+     - 0
+     - 0
+     - -
+   * - 38
+     - ``otemanu_eq``
+     - ECO rounds again on run 37b's routed top (scan-input setup and
+       ``clk_axi_port`` hold out of the two-corner rounds, removal repaired
+       in the hold round, the spacing round's slot joined); whole run with
+       ``--record``: SIGNOFF PASS
+     - +0.105
+     - 0.000
+     - +0.061
+     - 0
+     - 0
+     - -
 
 2. Records
 ==========
@@ -489,9 +511,10 @@ passing whole run and the start of the run from one commit in an empty
 build folder (34), that run from one commit, the layouts of release 1.0
 (35), and a trial of the top's tree balanced to the partition's mean
 register latency (36), and both levels rebuilt with the equalizer's window
-fixes, the AXI4-Lite constraints and the frozen partition outline (37).
-``runs/signoff.csv`` holds the main figures of the
-latest whole runs with ``--record``, both from run 37b. Runs 23, 25, 26, 29, 30 and 31 give sign-off's slack (setup at the slow corner, hold
+fixes, the AXI4-Lite constraints and the frozen partition outline (37),
+and the top's ECO rounds again on that layout with both levels' whole
+sign-off runs (38). ``runs/signoff.csv`` holds the main figures of the
+latest whole runs with ``--record``, both from run 38. Runs 23, 25, 26, 29, 30 and 31 give sign-off's slack (setup at the slow corner, hold
 at the worst corner). From run
 12 on, WNS, TNS and hold of a run that reached the clock tree are those after
 the tree's repair, and the overflow is the global route's total.
@@ -568,4 +591,7 @@ CI alone, which took 15 to 20 minutes on an idle machine.
    * - ``83a462b``
      - 12 min
      - run 37b's partition and top layout stages, CI at the lowest priority
+   * - ``8d33368``
+     - 11 min
+     - run 38's antenna deck (4 threads) and own checks
 

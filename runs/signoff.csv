@@ -19,17 +19,17 @@ otemanu_eq,bench_busy_end_ns,1.82888e+06
 otemanu_eq,bench_busy_start_ns,1.75594e+06
 otemanu_eq,bench_solve_cycles,11495
 otemanu_eq,bench_window_cycles,61287
-otemanu_eq,cell_area_um2,798753
+otemanu_eq,cell_area_um2,799000
 otemanu_eq,core_area_um2,1.20165e+07
 otemanu_eq,die_area_um2,1.20165e+07
 otemanu_eq,excepted_endpoints,88
 otemanu_eq,exceptions,12
-otemanu_eq,hold_slack_ns,-0.080778
+otemanu_eq,hold_slack_ns,0.061442
 otemanu_eq,max_delays_ns,4
 otemanu_eq,multicycles,3
 otemanu_eq,period_ns,8.477
-otemanu_eq,power_mw,227.592
-otemanu_eq,setup_slack_ns,-0.029116
+otemanu_eq,power_mw,227.591
+otemanu_eq,setup_slack_ns,0.10508
 otemanu_eq,synth_cells,51113
 otemanu_eq,timed_endpoints,24451
-otemanu_eq,wire_length_um,2.41363e+06
+otemanu_eq,wire_length_um,2.41404e+06
