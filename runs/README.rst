@@ -594,4 +594,7 @@ CI alone, which took 15 to 20 minutes on an idle machine.
    * - ``8d33368``
      - 11 min
      - run 38's antenna deck (4 threads) and own checks
+   * - ``2c650ab``
+     - 12 min
+     - none
 
