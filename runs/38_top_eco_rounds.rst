@@ -266,6 +266,14 @@ of the extracted timing at both levels and both corners (16 figures; limit
   ``partition_pin_transition``, ``bench_time``,
   ``top_placement_divergence``, ``sym_ready_port`` and ``sram_bist_enable``
   stay open as before.
+* The spacing round joins only a slot of one net narrower than the layer's
+  width; any other mark on the nets that it routed stops the round. Whether
+  the two routes of ``scan_in[11]`` in the first form of the check had
+  mended the slot is not known, since that check read the layout of its
+  first call.
+* The top's two-corner ECO rounds still read the setup and hold of
+  ``clk_axi`` paths with both corners' latency mixed; those checks are left
+  to the fast-corner round and to sign-off.
 * Commit ``8d33368`` changes a comment and a log line of ``flow/eco.tcl``
   after run 38, which gives the top's ECO rounds new stamps: a build from
   that commit runs them again.

@@ -34,7 +34,8 @@ levels' layout stages of run 37b (`runs/37_window_fix_rebuild.rst`, commit
 partition's at commit `7fb9272`, whose partition inputs are those of
 `5a82374`, and the top's at `e3800f2`, which differs from `5a82374` in its
 pending rows only. Later commits change comments, records, pending rows
-and this file. Release 1.0 (commit
+and this file; the comment change of `8d33368` in `flow/eco.tcl` gives the
+top's ECO rounds new stamps, so a build from it or later runs them again. Release 1.0 (commit
 `2e174f1`, tag `v1.0`, `doc/release.rst`) predates the equalizer repairs and
 loses symbols in two legal cases that the chip testbench's run `chip_gap`
 checks.
