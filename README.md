@@ -40,7 +40,9 @@ top's ECO rounds new stamps, so a build from it or later runs them again. Releas
 loses symbols in two legal cases that the chip testbench's run `chip_gap`
 checks.
 
-Both levels are signed off:
+The design is not signed off as the closure defines it. Both levels pass
+their whole sign-off runs, but two of the project's own checks miss their
+targets:
 
 * `eq_carrier`: **SIGNOFF PASS**, 28 checks, with `--record`; its bench
   holds `chip_gap`.
