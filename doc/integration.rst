@@ -364,10 +364,10 @@ Specification, section 7.
 
 The chip grid connects to the block only on TopMetal2, at five drop points per
 rail on the pair of straps that straddles the die's centerline. The points lie
-at x = 2,337.48 + k x 1,168.74 um (k = 0 to 4), at y = 650.60 um on VDD and
-y = 634.60 um on VSS, which are the center lines of the two 12 um straps (VDD
-from 644.6 to 656.6 um, VSS from 628.6 to 640.6 um). The points are listed
-below.
+at x = 2,337.48 + k x 1,168.74 um (k = 0 to 4), at y = 651.60 um on VDD and
+y = 633.60 um on VSS, which are the center lines of the two 12 um straps (VDD
+from 645.6 to 657.6 um, VSS from 627.6 to 639.6 um, 6 um apart). The points
+are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -379,24 +379,24 @@ below.
      - VSS y (um)
    * - 0
      - 2,337.48
-     - 650.60
-     - 634.60
+     - 651.60
+     - 633.60
    * - 1
      - 3,506.22
-     - 650.60
-     - 634.60
+     - 651.60
+     - 633.60
    * - 2
      - 4,674.96
-     - 650.60
-     - 634.60
+     - 651.60
+     - 633.60
    * - 3
      - 5,843.70
-     - 650.60
-     - 634.60
+     - 651.60
+     - 633.60
    * - 4
      - 7,012.44
-     - 650.60
-     - 634.60
+     - 651.60
+     - 633.60
 
 Sign-off holds each rail at its ideal voltage at these points. The block's
 static drop from the points to any cell pin, both levels together, is held to

@@ -384,9 +384,9 @@ die's height.
    * - core
      - TopMetal2
      - 12.0
-     - 4.0
+     - 6.0
      - 60.0
-     - 34.6
+     - 33.6
      - Along x, the die's full length
    * - core
      - TopMetal2, south edge pair
@@ -418,10 +418,12 @@ die's height.
      - Along x, over the solver's two SRAMs
 
 The script computes the TopMetal2 offset from the die, so that one pair
-straddles y = H/2. The offset is (H/2 - 12 - 2 + 6) modulo 60 from the core's
-lower edge, which is 34.6 um for H = 1,285.2 um. In run 31's layout this gives
-21 pairs, VSS from y = 28.6 + 60k to 40.6 + 60k um and VDD from y = 44.6 + 60k
-to 56.6 + 60k um (k = 0 to 20). The edge pairs lie at y = 0.7 (VSS) and 5.7 um
+straddles y = H/2. The offset is (H/2 - 12 - 3 + 6) modulo 60 from the core's
+lower edge, which is 33.6 um for H = 1,285.2 um. The two straps of a pair
+stand 6 um apart, since the kit's rule TM2.bR asks for 5 um beside a
+TopMetal2 line wider than 5 um over a run of more than 50 um. In run 39's
+floorplan this gives 21 pairs, VSS from y = 27.6 + 60k to 39.6 + 60k um and
+VDD from y = 45.6 + 60k to 57.6 + 60k um (k = 0 to 20). The edge pairs lie at y = 0.7 (VSS) and 5.7 um
 (VDD) in the south, and at 1,275.7 (VDD) and 1,280.7 um (VSS) in the north.
 
 Each crossing of two connected layers of one net carries a via array. The
@@ -489,27 +491,27 @@ The points of the die of 9,349.92 by 1,285.20 um are listed below.
      - VSS y (um)
    * - 0
      - 2,337.48
-     - 650.60
-     - 634.60
+     - 651.60
+     - 633.60
    * - 1
      - 3,506.22
-     - 650.60
-     - 634.60
+     - 651.60
+     - 633.60
    * - 2
      - 4,674.96
-     - 650.60
-     - 634.60
+     - 651.60
+     - 633.60
    * - 3
      - 5,843.70
-     - 650.60
-     - 634.60
+     - 651.60
+     - 633.60
    * - 4
      - 7,012.44
-     - 650.60
-     - 634.60
+     - 651.60
+     - 633.60
 
-Each point lies on the center line of its rail's 12 um strap (VDD 644.6 to
-656.6 um, VSS 628.6 to 640.6 um). Up to run 31 the points stood 3 um off
+Each point lies on the center line of its rail's 12 um strap (VDD 645.6 to
+657.6 um, VSS 627.6 to 639.6 um). Up to run 31 the points stood 3 um off
 those center lines, at the places of the earlier 6 um pairs, and sign-off
 held the 12 um square of strap under each. The ends of the strip beyond the
 outer points, 2,337.48 um at each end, are fed from one side.

@@ -28,9 +28,11 @@ set dbu   [$block getDbUnitsPerMicron]
 set core  [$block getCoreArea]
 set die   [$block getDieArea]
 
-# pairs of 12 um, which held the static drop to 0.082% in run 27
+# Pairs of 12 um, which held the static drop to 0.082% in run 27. The kit's
+# TopMetal2 rule TM2.bR wants 5 um beside a line wider than 5 um over a run
+# of more than 50 um, so the two straps of a pair stand 6 um apart.
 set tm2_width   12.0
-set tm2_spacing 4.0
+set tm2_spacing 6.0
 set tm2_pitch   60.0
 
 set core_y0   [expr {[$core yMin] / double($dbu)}]

@@ -154,5 +154,5 @@ extra_rules = false
 # Written by flow/drop_points.py from 2_floorplan.odb (9349.92 x 1285.20 um).
 # The chip grid drops onto the centreline pair at x = W/4 + k W/8.
 [power]
-sources.VDD = [["TopMetal2", 2337.480, 650.600], ["TopMetal2", 3506.220, 650.600], ["TopMetal2", 4674.960, 650.600], ["TopMetal2", 5843.700, 650.600], ["TopMetal2", 7012.440, 650.600]]
-sources.VSS = [["TopMetal2", 2337.480, 634.600], ["TopMetal2", 3506.220, 634.600], ["TopMetal2", 4674.960, 634.600], ["TopMetal2", 5843.700, 634.600], ["TopMetal2", 7012.440, 634.600]]
+sources.VDD = [["TopMetal2", 2337.480, 651.600], ["TopMetal2", 3506.220, 651.600], ["TopMetal2", 4674.960, 651.600], ["TopMetal2", 5843.700, 651.600], ["TopMetal2", 7012.440, 651.600]]
+sources.VSS = [["TopMetal2", 2337.480, 633.600], ["TopMetal2", 3506.220, 633.600], ["TopMetal2", 4674.960, 633.600], ["TopMetal2", 5843.700, 633.600], ["TopMetal2", 7012.440, 633.600]]
