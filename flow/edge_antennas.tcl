@@ -4,6 +4,7 @@
 # ------------------------------------------------------------------------------
 
 source $::env(FLOW_SCRIPTS)/signal_layers.tcl
+source $::env(FLOW_SCRIPTS)/block_diodes.tcl
 
 # The 34 sample inputs enter the 16 um wide placeable gap between the north
 # SRAMs on Metal2, with their port buffers, hold cells and now a diode each.
@@ -136,12 +137,10 @@ foreach bterm $inputs {
   incr count
 }
 
-global_connect
-set_placement_padding -global \
-  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
-  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-detailed_placement
-check_placement -verbose
+# and a diode beside each SRAM input (flow/block_diodes.tcl)
+block_diodes $::env(EDGE_DIODE_CELL) {} $::env(SRAM_HALO) sram_diode_
+
+block_diodes_place
 
 # ------------------------------------------------------------------------------
 # Report
@@ -164,6 +163,7 @@ puts [format "edge_antennas: %d inputs, %d diodes, %d first gates moved to their
   [llength $inputs] $count $moved]
 puts [format "edge_antennas: farthest first gate %.1f um before, %.1f um after" \
   [expr {double($before) / $dbu}] [expr {double($after) / $dbu}]]
+block_diodes_report sram_diode_
 if {[llength $far] > 0} {
   puts "edge_antennas: [llength $far] inputs keep a far first gate, diode at the pin: [join $far {, }]"
 }
