@@ -28,6 +28,13 @@ case $part in
     # The antenna deck reads only the merged top GDS and takes longest, so it
     # goes first, while the partition's sign-off may still be running.
     step antenna_deck python3 scripts/antenna_deck.py --threads "$cores" --timeout 21600
+    # The deck's strict form on each level's final GDS, which counts a diode
+    # only from the layer that joins it.
+    step antenna_strict_carrier python3 scripts/antenna_deck.py --strict --threads "$cores" --timeout 21600 \
+      --gds build/flow/eq_carrier/results/ihp-sg13g2/eq_carrier/eco/6_final.gds --topcell eq_carrier \
+      --output build/closure/antenna_strict/eq_carrier
+    step antenna_strict_top python3 scripts/antenna_deck.py --strict --threads "$cores" --timeout 21600 \
+      --output build/closure/antenna_strict/otemanu_eq
     step scan_shift python3 scripts/scan_shift.py
     step four_state python3 scripts/four_state.py
     step mbist_netlist python3 scripts/mbist_netlist.py

@@ -24,6 +24,18 @@ GENERATOR  = ROOT / "tests/cases/antenna_deck/make_layouts.py"
 
 METALS = ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2")
 VIAS   = ("Via1", "Via2", "Via3", "Via4", "TopVia1", "TopVia2")
+# The stricter form of the deck counts a diode, or a driver's diffusion, only
+# from the layer on which it joins the gate's net: each layer's ratio is
+# taken where no diffusion over 0.16 um2 joins the net up to that layer, and
+# the net-wide diode flag is dropped, so every marker is one of Ant.b or
+# Ant.d against the ratio without a diode. Each edit must match the kit's
+# deck once.
+STRICT_EDITS = (
+    ("area(d) > 0.16 ? 1 : 0", "0"),
+    ("{ var =>", '{ "d" => diode, var =>'),
+    ("area(#{var})", "area(d) > 0.16 ? 0 : area(#{var})"),
+)
+
 # Every category that the deck writes, with or without markers. A report that
 # lacks one is from a deck that stopped early or from another deck.
 CATEGORIES = (["Ant.a", "Ant.c"]
@@ -39,8 +51,24 @@ POINT    = re.compile(r"(-?\d+(?:\.\d*)?(?:e-?\d+)?),(-?\d+(?:\.\d*)?(?:e-?\d+)?
 # Deck run
 # ------------------------------------------------------------------------------
 
-def run_deck(gds, topcell, threads, timeout, output):
-    deck = need(DECK, "kit antenna deck")
+def strict_deck(output):
+    """The stricter deck, written from the kit's into the output folder."""
+    text = need(DECK, "kit antenna deck").read_text()
+    for old, new in STRICT_EDITS:
+        if text.count(old) != 1:
+            raise Failure(f"{DECK} holds {old!r} {text.count(old)} times, not once: the strict deck cannot be made")
+        text = text.replace(old, new)
+    text, count = re.subn(r"(?m)^( *)script_dir = .*$", lambda found: f"{found.group(1)}script_dir = '{DECK.parent}'", text)
+    if count != 1:
+        raise Failure(f"{DECK} sets script_dir {count} times, not once: the strict deck cannot be made")
+    output.mkdir(parents=True, exist_ok=True)
+    path = output / "antenna_strict.drc"
+    path.write_text(text)
+    return path
+
+
+def run_deck(gds, topcell, threads, timeout, output, strict=False):
+    deck = strict_deck(output) if strict else need(DECK, "kit antenna deck")
     if shutil.which("klayout") is None:
         raise Failure("klayout is not on PATH")
     output.mkdir(parents=True, exist_ok=True)
@@ -122,6 +150,8 @@ def main():
     parser.add_argument("--threads", type=int, default=1)
     parser.add_argument("--timeout", type=float, default=4 * 3600, help="seconds for the deck")
     parser.add_argument("--output", default=OUTPUT_DIR)
+    parser.add_argument("--strict", action="store_true",
+                        help="the stricter deck, which counts a diode only from the layer that joins it")
     parser.add_argument("--self-test", action="store_true", help="run the deck on generated layouts")
     args = parser.parse_args()
     if args.self_test:
@@ -133,7 +163,8 @@ def check(args):
     lines, misses, blocked = [], [], None
     try:
         gds = need(args.gds, "merged layout").resolve()
-        report, seconds, polygons = run_deck(gds, args.topcell, args.threads, args.timeout, Path(args.output))
+        report, seconds, polygons = run_deck(gds, args.topcell, args.threads, args.timeout, Path(args.output),
+                                             args.strict)
         markers = read_report(report)
         lines.append(f"# {gds}, {polygons} polygons read, deck ran {seconds:.0f} s, report {report}")
         lines.append(f"FIGURE antenna_markers {sum(len(found) for found in markers.values())}")
@@ -149,7 +180,9 @@ def check(args):
     except Failure as error:
         blocked = str(error)
     print("\n".join(lines))
-    return finish("antenna_deck", misses, f"{args.topcell}, kit antenna deck", blocked=blocked)
+    name = "antenna_strict" if args.strict else "antenna_deck"
+    deck = "kit antenna deck, strict form" if args.strict else "kit antenna deck"
+    return finish(name, misses, f"{args.topcell}, {deck}", blocked=blocked)
 
 
 # ------------------------------------------------------------------------------
@@ -163,19 +196,21 @@ def self_test(args):
     made = subprocess.run([sys.executable, str(GENERATOR), str(output)], capture_output=True, text=True)
     if made.returncode != 0:
         print(f"NOT AS EXPECTED: the generator failed: {(made.stdout + made.stderr).strip()[-400:]}")
-        print("antenna_deck self-test: FAIL")
+        print(f"{'antenna_strict' if args.strict else 'antenna_deck'} self-test: FAIL")
         return 1
 
     def case(label, expected, layout, folder, extra=(), figures=None, reason=None):
         command = [sys.executable, __file__, "--gds", str(output / f"{layout}.gds"), "--topcell", "antenna_case",
                    "--threads", str(args.threads), "--output", str(output / folder)] + list(extra)
+        if args.strict:
+            command.append("--strict")
         done = subprocess.run(command, capture_output=True, text=True)
         found = dict(line.split()[1:3] for line in done.stdout.splitlines() if line.startswith("FIGURE "))
         good = done.returncode == expected and all(found.get(key) == value for key, value in (figures or {}).items())
         good &= reason is None or reason in done.stdout
         print(f"{'as expected' if good else 'NOT AS EXPECTED'}: {label} (exit {done.returncode}, expected {expected})")
         for line in done.stdout.splitlines():
-            if line.startswith(("MISS", "CANNOT RUN", "antenna_deck:")):
+            if line.startswith(("MISS", "CANNOT RUN", "antenna_deck:", "antenna_strict:")):
                 print(f"  {line}")
         return good
 
@@ -184,6 +219,16 @@ def self_test(args):
                   figures={"antenna_markers_Ant.b_Metal1": "0", "antenna_markers_Ant.b_Metal2": "1"})
     passed &= case("short Metal2 wire", 0, "short_wire", "short_wire", figures=clean)
     passed &= case("long Metal2 wire with a diode", 0, "long_wire_diode", "long_wire_diode", figures=clean)
+    # a diode that only a Metal3 bridge joins: the kit's deck counts it for
+    # the whole net, the strict form only from Metal3, and its sums from
+    # Metal1 keep the Metal2 wire's ratio on every layer above
+    if args.strict:
+        passed &= case("long Metal2 wire, diode joined on Metal3", 1, "long_wire_high_diode", "long_wire_high_diode",
+                       figures={"antenna_markers_Ant.b_Metal1": "0", "antenna_markers_Ant.b_Metal2": "1",
+                                "antenna_markers_Ant.e_Metal2": "0"})
+    else:
+        passed &= case("long Metal2 wire, diode joined on Metal3", 0, "long_wire_high_diode", "long_wire_high_diode",
+                       figures=clean)
     passed &= case("broken: a top cell not in the layout", 2, "long_wire", "no_top_cell",
                    ["--topcell", "no_such_cell"], reason="no_such_cell not found")
     passed &= case("broken: a time-out", 2, "long_wire", "time_out", ["--timeout", "0.01"], reason="took over")
@@ -204,7 +249,7 @@ def self_test(args):
         passed &= refused
         print(f"{'as expected' if refused else 'NOT AS EXPECTED'}: a truncated report is refused ({error})")
 
-    print(f"antenna_deck self-test: {'PASS' if passed else 'FAIL'}")
+    print(f"{'antenna_strict' if args.strict else 'antenna_deck'} self-test: {'PASS' if passed else 'FAIL'}")
     return 0 if passed else 1
 
 

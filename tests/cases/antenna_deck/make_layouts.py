@@ -16,6 +16,8 @@ CONT        = (6, 0)
 METAL1      = (8, 0)
 VIA1        = (19, 0)
 METAL2      = (10, 0)
+VIA2        = (29, 0)
+METAL3      = (30, 0)
 RECOG_DIODE = (99, 31)
 
 TOP = "antenna_case"
@@ -37,7 +39,7 @@ def gate_cell(layout):
     return cell
 
 
-def layout_with(wire_length, diode):
+def layout_with(wire_length, diode, high=False):
     layout = db.Layout()
     layout.dbu = 0.001
     top = layout.create_cell(TOP)
@@ -46,12 +48,23 @@ def layout_with(wire_length, diode):
     # Metal2 wire from the gate's via
     box(top, layout, METAL2, 0.36, 1.015, 0.36 + wire_length, 1.315)
 
-    # diode on the gate's net
-    if diode:
+    # diode on the gate's net, joined by Metal1, or (high) only by a Metal3
+    # bridge from its own Metal1 and Metal2 islands to the Metal2 wire
+    if diode and not high:
         box(top, layout, ACTIV, 0.215, 1.605, 0.815, 2.205)
         box(top, layout, RECOG_DIODE, 0.1, 1.5, 0.93, 2.32)
         box(top, layout, CONT, 0.435, 1.825, 0.595, 1.985)
         box(top, layout, METAL1, 0.36, 1.02, 0.67, 2.05)
+    if diode and high:
+        box(top, layout, ACTIV, 0.215, 2.605, 0.815, 3.205)
+        box(top, layout, RECOG_DIODE, 0.1, 2.5, 0.93, 3.32)
+        box(top, layout, CONT, 0.435, 2.825, 0.595, 2.985)
+        box(top, layout, METAL1, 0.36, 2.75, 0.67, 3.06)
+        box(top, layout, VIA1, 0.42, 2.81, 0.61, 3.0)
+        box(top, layout, METAL2, 0.36, 2.745, 0.67, 3.065)
+        box(top, layout, VIA2, 0.42, 2.81, 0.61, 3.0)
+        box(top, layout, METAL3, 0.36, 1.015, 0.67, 3.065)
+        box(top, layout, VIA2, 0.42, 1.07, 0.61, 1.26)
     return layout
 
 
@@ -63,9 +76,10 @@ def main():
 
     # The gate is 0.078 um2, so the kit's ratio of 200 without a diode allows
     # 15.6 um2 of metal: the long wire has 30 um2, the short one 0.6 um2.
-    cases = {"long_wire": (100.0, False), "short_wire": (2.0, False), "long_wire_diode": (100.0, True)}
-    for name, (length, diode) in cases.items():
-        layout_with(length, diode).write(str(folder / f"{name}.gds"))
+    cases = {"long_wire": (100.0, False, False), "short_wire": (2.0, False, False),
+             "long_wire_diode": (100.0, True, False), "long_wire_high_diode": (100.0, True, True)}
+    for name, (length, diode, high) in cases.items():
+        layout_with(length, diode, high).write(str(folder / f"{name}.gds"))
         print(f"wrote {folder / name}.gds")
 
     # a top cell with no shape, which the check must refuse
