@@ -36,6 +36,18 @@ STRICT_EDITS = (
     ("area(#{var})", "area(d) > 0.16 ? 0 : area(#{var})"),
 )
 
+# The strict form marks a gate at a ratio of 200 on a metal (Ant.b), the
+# kit's limit without a diode. Its sums read a few per cent above the router's
+# own count, and the sign-off tool's guide to closing (ihp-sg13g2 section)
+# lets a ratio up to 220 stand for this form. A marker of Ant.b up to that
+# ratio is therefore listed with its ratio and not counted as a miss; every
+# other marker is.
+STANDING = 220.0
+# the deck's property that holds a marker's cumulative ratio, by layer
+RATIO_KEY = {"Metal1": "m1_ratio", "Metal2": "sum_m1_m2", "Metal3": "sum_m1_m3", "Metal4": "sum_m1_m4",
+             "Metal5": "sum_m1_m5", "TopMetal1": "sum_m1_tm1", "TopMetal2": "sum_m1_tm2"}
+PROPERTY = re.compile(r"^\[#(\w+)\] float: (-?\d+(?:\.\d*)?(?:e-?\d+)?)$")
+
 # Every category that the deck writes, with or without markers. A report that
 # lacks one is from a deck that stopped early or from another deck.
 CATEGORIES = (["Ant.a", "Ant.c"]
@@ -117,8 +129,22 @@ def location(item, path):
     return f"({(min(xs) + max(xs)) / 2:.3f}, {(min(ys) + max(ys)) / 2:.3f}) in {cell}"
 
 
-def read_report(path):
-    """{category: [marker locations]} for every category of the report."""
+def ratio(item, category, path):
+    """The cumulative ratio that an Ant.b marker of the strict form carries."""
+    key = RATIO_KEY[category.split("_", 1)[1]]
+    found = {}
+    for value in item.iter("value"):
+        match = PROPERTY.match((value.text or "").strip())
+        if match:
+            found[match.group(1)] = float(match.group(2))
+    if key not in found:
+        raise Failure(f"{path}: a marker of {category} carries no {key}")
+    return found[key]
+
+
+def read_report(path, ratios=False):
+    """{category: [marker locations]} for every category of the report; with
+    ratios, {category: [(location, ratio or None)]}."""
     need(path, "deck report")
     try:
         root = ElementTree.parse(path).getroot()
@@ -134,7 +160,12 @@ def read_report(path):
         category = unquoted(item.findtext("category"))
         if category not in markers:
             raise Failure(f"{path}: a marker of the unknown category {category!r}")
-        markers[category].append(location(item, path))
+        if not ratios:
+            markers[category].append(location(item, path))
+        elif category.startswith("Ant.b_"):
+            markers[category].append((location(item, path), ratio(item, category, path)))
+        else:
+            markers[category].append((location(item, path), None))
     return markers
 
 
@@ -165,6 +196,8 @@ def check(args):
         gds = need(args.gds, "merged layout").resolve()
         report, seconds, polygons = run_deck(gds, args.topcell, args.threads, args.timeout, Path(args.output),
                                              args.strict)
+        if args.strict:
+            return check_strict(args, gds, report, seconds, polygons)
         markers = read_report(report)
         lines.append(f"# {gds}, {polygons} polygons read, deck ran {seconds:.0f} s, report {report}")
         lines.append(f"FIGURE antenna_markers {sum(len(found) for found in markers.values())}")
@@ -180,9 +213,39 @@ def check(args):
     except Failure as error:
         blocked = str(error)
     print("\n".join(lines))
-    name = "antenna_strict" if args.strict else "antenna_deck"
-    deck = "kit antenna deck, strict form" if args.strict else "kit antenna deck"
-    return finish(name, misses, f"{args.topcell}, {deck}", blocked=blocked)
+    if args.strict:
+        return finish("antenna_strict", misses, f"{args.topcell}, kit antenna deck, strict form", blocked=blocked)
+    return finish("antenna_deck", misses, f"{args.topcell}, kit antenna deck", blocked=blocked)
+
+
+def check_strict(args, gds, report, seconds, polygons):
+    """The strict form: Ant.b markers up to STANDING are listed, the rest miss."""
+    lines, misses, blocked = [], [], None
+    try:
+        markers = read_report(report, ratios=True)
+        lines.append(f"# {gds}, {polygons} polygons read, strict deck ran {seconds:.0f} s, report {report}")
+        lines.append(f"FIGURE antenna_markers {sum(len(found) for found in markers.values())}")
+        over = standing = 0
+        for category, found in markers.items():
+            lines.append(f"FIGURE antenna_markers_{category} {len(found)}")
+            for place, value in found[:SHOWN]:
+                shown = "" if value is None else f", ratio {value:.2f}"
+                lines.append(f"#   {category} at {place}{shown}")
+            missed = [(place, value) for place, value in found if value is None or value > STANDING]
+            standing += len(found) - len(missed)
+            over += len(missed)
+            if missed:
+                place, value = max(missed, key=lambda pair: -1 if pair[1] is None else pair[1])
+                worst = "" if value is None else f", up to a ratio of {value:.2f}"
+                misses.append(f"{category}: {len(missed)} markers over {STANDING:g}{worst}, one at {place}")
+        lines.append(f"FIGURE antenna_markers_standing {standing}")
+        lines.append(f"FIGURE antenna_markers_missed {over}")
+        if standing:
+            lines.append(f"# {standing} markers of Ant.b at a ratio from 200 to {STANDING:g} stand")
+    except Failure as error:
+        blocked = str(error)
+    print("\n".join(lines))
+    return finish("antenna_strict", misses, f"{args.topcell}, kit antenna deck, strict form", blocked=blocked)
 
 
 # ------------------------------------------------------------------------------
@@ -216,8 +279,17 @@ def self_test(args):
 
     clean = {"antenna_markers": "0"}
     passed = case("long Metal2 wire, no diode", 1, "long_wire", "long_wire",
-                  figures={"antenna_markers_Ant.b_Metal1": "0", "antenna_markers_Ant.b_Metal2": "1"})
+                  figures={"antenna_markers_Ant.b_Metal1": "0", "antenna_markers_Ant.b_Metal2": "1"}
+                  | ({"antenna_markers_missed": "6"} if args.strict else {}))
     passed &= case("short Metal2 wire", 0, "short_wire", "short_wire", figures=clean)
+    # a ratio of 210: over the kit's 200, within what the strict form lets stand
+    if args.strict:
+        passed &= case("medium Metal2 wire, ratio 210", 0, "medium_wire", "medium_wire",
+                       figures={"antenna_markers_Ant.b_Metal2": "1", "antenna_markers_standing": "6",
+                                "antenna_markers_missed": "0"})
+    else:
+        passed &= case("medium Metal2 wire, ratio 210", 1, "medium_wire", "medium_wire",
+                       figures={"antenna_markers_Ant.b_Metal2": "1"})
     passed &= case("long Metal2 wire with a diode", 0, "long_wire_diode", "long_wire_diode", figures=clean)
     # a diode that only a Metal3 bridge joins: the kit's deck counts it for
     # the whole net, the strict form only from Metal3, and its sums from
@@ -248,6 +320,21 @@ def self_test(args):
         refused = truncated.is_file()
         passed &= refused
         print(f"{'as expected' if refused else 'NOT AS EXPECTED'}: a truncated report is refused ({error})")
+
+    if args.strict:
+        # a strict report whose markers lost their ratios must be refused
+        stripped = output / "no_ratio.lyrdb"
+        stripped.unlink(missing_ok=True)
+        try:
+            text = need(output / "medium_wire" / "antenna_case.lyrdb", "medium wire's report").read_text()
+            stripped.write_text(re.sub(r"<value>\[#\w+\] float: [^<]*</value>", "", text))
+            read_report(stripped, ratios=True)
+            print("NOT AS EXPECTED: a report without ratios was read")
+            passed = False
+        except Failure as error:
+            refused = stripped.is_file() and "carries no" in str(error)
+            passed &= refused
+            print(f"{'as expected' if refused else 'NOT AS EXPECTED'}: a report without ratios is refused ({error})")
 
     print(f"{'antenna_strict' if args.strict else 'antenna_deck'} self-test: {'PASS' if passed else 'FAIL'}")
     return 0 if passed else 1

@@ -76,7 +76,10 @@ def main():
 
     # The gate is 0.078 um2, so the kit's ratio of 200 without a diode allows
     # 15.6 um2 of metal: the long wire has 30 um2, the short one 0.6 um2.
+    # The medium wire's 16.3 um2 give a ratio of about 210, which the strict
+    # form lets stand.
     cases = {"long_wire": (100.0, False, False), "short_wire": (2.0, False, False),
+             "medium_wire": (54.3, False, False),
              "long_wire_diode": (100.0, True, False), "long_wire_high_diode": (100.0, True, True)}
     for name, (length, diode, high) in cases.items():
         layout_with(length, diode, high).write(str(folder / f"{name}.gds"))
