@@ -36,7 +36,7 @@ SRAM_LEF    := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
         synth-carrier floorplan-carrier place-carrier cts-carrier route-carrier gds-carrier eco-carrier \
         views-carrier final-views-carrier \
         spef-carrier synth-top floorplan-top drop-points place-top cts-top route-top gds-top eco-top merge-top spef-top \
-        check-floorplan signoff signoff-carrier signoff-top drc-extra-top clean-flow handoff
+        check-floorplan signoff signoff-carrier signoff-top clean-flow handoff
 
 all: place
 
@@ -285,18 +285,6 @@ signoff-top: spef-top signoff-carrier
 
 signoff: signoff-carrier signoff-top
 	bash flow/signoff.sh own $(CARRIER_CORES)
-
-# The top's drc with the kit's extra rules as well, which its whole run
-# leaves out at this size (signoff/otemanu_eq.toml, [decks]), from a copy of
-# its configuration and into a folder of its own. It reads the final layout
-# as it stands and runs no flow stage.
-EXTRA_DRC := build/signoff_extra
-
-drc-extra-top:
-	mkdir -p $(EXTRA_DRC)
-	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/otemanu_eq.toml > $(EXTRA_DRC)/otemanu_eq.toml
-	grep -q '^extra_rules = true$$' $(EXTRA_DRC)/otemanu_eq.toml
-	signoff run $(EXTRA_DRC)/otemanu_eq.toml --only drc -j $(TOP_CORES) --out $(EXTRA_DRC)/otemanu_eq
 
 clean-flow:
 	rm -rf $(BUILD)/eq_carrier $(BUILD)/otemanu_eq

@@ -5,6 +5,8 @@
 
 include = "signoff/otemanu_eq.limits.toml"
 design  = "design.json"
+# drc with the kit's extra rules on a die of 12 mm2 (see Decks)
+patience = 3
 
 [vars]
 run     = "build/flow/otemanu_eq/results/ihp-sg13g2/otemanu_eq/base"
@@ -140,12 +142,12 @@ reason = "the top's own registers are swapped for scan twins at the floorplan an
 # Decks
 # ------------------------------------------------------------------------------
 
-# The die holds over 10,000 cells, so drc runs the kit's main rules, as a
-# release run does, and leaves out the extra rules. The partition's own
-# whole runs keep the extra rules, so every partition copy inside the top has
-# passed them; the top's own cells and wiring have not.
+# drc runs the kit's extra rules too, as in the partition's whole runs,
+# although the tool would leave them out at this size, as a release run
+# does. Among them is TM2.bR, the spacing beside a wide TopMetal2 line,
+# which the top's supply straps and the signal wires beside them must meet.
 [decks]
-extra_rules = false
+extra_rules = true
 
 # ------------------------------------------------------------------------------
 # Power
