@@ -214,6 +214,7 @@ TOP_ECO1_FLOW := $(subst FLOW_VARIANT=base,FLOW_VARIANT=eco1,$(TOP_FLOW))
 TOP_ECO2_FLOW := $(subst FLOW_VARIANT=base,FLOW_VARIANT=eco2,$(TOP_FLOW))
 TOP_ECO3_FLOW := $(subst FLOW_VARIANT=base,FLOW_VARIANT=eco3,$(TOP_FLOW))
 TOP_ECO4_FLOW := $(subst FLOW_VARIANT=base,FLOW_VARIANT=eco4,$(TOP_FLOW))
+TOP_ECO5_FLOW := $(subst FLOW_VARIANT=base,FLOW_VARIANT=eco5,$(TOP_FLOW))
 
 # The hold round (flow/eco_hold.tcl) loads the fast corner alone and repairs
 # the hold of clk_axi and clk_axi_port, which the two-corner rounds leave
@@ -221,12 +222,19 @@ TOP_ECO4_FLOW := $(subst FLOW_VARIANT=base,FLOW_VARIANT=eco4,$(TOP_FLOW))
 # sign-off: -0.133 ns).
 TOP_HOLD_ROUND := CORNERS=fast 'HOLD_CLOCKS=clk_axi clk_axi_port' HOLD_PAD_PORTS=axi_aresetn
 
+# The setup round (flow/eco_setup.tcl) loads the slow corner alone, as
+# sign-off times setup, and sizes cells on the paths that still miss: the
+# two-corner rounds read the solver's path to taps[0][2] at +0.147 ns where
+# sign-off read -0.033 ns (run 39).
+TOP_SETUP_ROUND := CORNERS=slow
+
 eco-top: gds-top
 	@action=check; if $(TOP_STAGE) eco; then :; else \
 	  $(call eco_rounds,$(TOP_CONFIG),$(TOP_WORK),$(TOP_RESULTS),$(TOP_ECO1_FLOW),$(TOP_ECO2_FLOW),$(TOP_ECO)1,$(TOP_ECO)2) && \
 	  $(call eco_round,$(TOP_CONFIG),$(TOP_WORK),$(TOP_ECO)2,$(TOP_ECO3_FLOW),$(TOP_ECO)3,eco_fix.tcl,eco_fix,yes,,do-6_report do-gds) && \
 	  $(call eco_round,$(TOP_CONFIG),$(TOP_WORK),$(TOP_ECO)3,$(TOP_ECO4_FLOW),$(TOP_ECO)4,eco_hold.tcl,eco_hold,yes,$(TOP_HOLD_ROUND),do-6_report do-gds) && \
-	  $(call eco_round,$(TOP_CONFIG),$(TOP_WORK),$(TOP_ECO)4,$(TOP_ECO_FLOW),$(TOP_ECO),eco_spacing.tcl,eco_fix,no,,do-6_report do-gds) && \
+	  $(call eco_round,$(TOP_CONFIG),$(TOP_WORK),$(TOP_ECO)4,$(TOP_ECO5_FLOW),$(TOP_ECO)5,eco_setup.tcl,eco_setup,yes,$(TOP_SETUP_ROUND),do-6_report do-gds) && \
+	  $(call eco_round,$(TOP_CONFIG),$(TOP_WORK),$(TOP_ECO)5,$(TOP_ECO_FLOW),$(TOP_ECO),eco_spacing.tcl,eco_fix,no,,do-6_report do-gds) && \
 	  action=record && $(TOP_STAGE) eco; fi
 
 # The top's final GDS holds the partition's, so it is merged again when the

@@ -76,7 +76,7 @@ FLOW_STAGE = {
 # scripts that the Makefile runs inside a stage; those of the ECO stage
 # after the first are rounds of their own
 MAKE_FILES = {
-    "eco": ["flow/extract.tcl", "flow/eco_hold.tcl"],
+    "eco": ["flow/extract.tcl", "flow/eco_hold.tcl", "flow/eco_setup.tcl"],
 }
 
 # project settings that the flow doesn't know
