@@ -194,7 +194,9 @@ def check(args):
     lines, misses, blocked = [], [], None
     try:
         gds = need(args.gds, "merged layout").resolve()
-        report, seconds, polygons = run_deck(gds, args.topcell, args.threads, args.timeout, Path(args.output),
+        # KLayout takes a relative report path from the layout's folder
+        report, seconds, polygons = run_deck(gds, args.topcell, args.threads, args.timeout,
+                                             Path(args.output).resolve(),
                                              args.strict)
         if args.strict:
             return check_strict(args, gds, report, seconds, polygons)
@@ -237,7 +239,8 @@ def check_strict(args, gds, report, seconds, polygons):
             if missed:
                 place, value = max(missed, key=lambda pair: -1 if pair[1] is None else pair[1])
                 worst = "" if value is None else f", up to a ratio of {value:.2f}"
-                misses.append(f"{category}: {len(missed)} markers over {STANDING:g}{worst}, one at {place}")
+                count = f"{len(missed)} marker{'' if len(missed) == 1 else 's'}"
+                misses.append(f"{category}: {count} over {STANDING:g}{worst}, one at {place}")
         lines.append(f"FIGURE antenna_markers_standing {standing}")
         lines.append(f"FIGURE antenna_markers_missed {over}")
         if standing:
@@ -254,7 +257,7 @@ def check_strict(args, gds, report, seconds, polygons):
 
 def self_test(args):
     """The long wire must fail on Ant.b_Metal2, the short wire and the diode must pass, broken runs must not run."""
-    output = Path(args.output) / "self_test"
+    output = Path(args.output).resolve() / "self_test"
     output.mkdir(parents=True, exist_ok=True)
     made = subprocess.run([sys.executable, str(GENERATOR), str(output)], capture_output=True, text=True)
     if made.returncode != 0:
