@@ -7,12 +7,17 @@
 # u_result.write_data[4] to taps[0][2] at +0.147 ns after their repair on
 # run 39's top, where sign-off, and this session with the slow corner alone,
 # read -0.033 ns (four taps[k][2] endpoints missed). This round runs with the
-# slow corner alone (CORNERS=slow), as sign-off times setup, and repairs
-# setup by sizing cells and swapping pins only, with no new buffer, so that
-# the nets keep their routes and only the resized cells' pins are routed
-# again. Hold is not timed in this session: a cell sized up is faster at the
-# fast corner too, which takes at most its own change of delay from the
-# hold slack of the paths through it, and sign-off judges hold after it.
+# slow corner alone (CORNERS=slow), as sign-off times setup, and repairs the
+# setup of registers by sizing cells only, with no buffer and no pin swap,
+# so that every net keeps its route and its extracted parasitics and only
+# the resized cells' pins are routed again. With pin swaps and a margin of
+# 0.05 ns it stopped at +0.074 ns by the swapped nets' old parasitics, and
+# sign-off read -0.003 ns after their new routes (run 39); with buffers the
+# repair stopped on a net whose incremental global route it could not read
+# (RSZ-0074). The margin is therefore 0.15 ns. Hold is not timed in this
+# session: a cell sized up is faster at the fast corner too, which takes at
+# most its own change of delay from the hold slack of the paths through it,
+# and sign-off judges hold after it.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -63,8 +68,8 @@ global_route -start_incremental
 
 # The output ports are left out of the repair, as above.
 set_false_path -setup -to [all_outputs]
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffering -skip_buffer_removal \
-  -skip_gate_cloning -skip_last_gasp -verbose
+repair_timing -setup -setup_margin 0.15 -repair_tns 100 -skip_buffering -skip_buffer_removal \
+  -skip_gate_cloning -skip_pin_swap -skip_last_gasp -verbose
 summary repaired
 
 # ------------------------------------------------------------------------------
