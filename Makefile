@@ -205,9 +205,10 @@ gds-top: route-top eco-carrier
 # The same two ECO rounds on the routed top (flow variants eco1 and eco2),
 # a third (flow/eco_fix.tcl, flow variant eco3) that routes again the nets
 # which the second left with violations and buffers clock pins over the
-# slew limit, and a fourth (flow/eco_spacing.tcl) that routes again the
-# signal wires on TopMetal2 that run too close to a wide strap; it writes
-# the flow variant eco that sign-off reads.
+# slew limit, a hold round (eco4) and a setup round (eco5), each with one
+# corner alone (below), and a last (flow/eco_spacing.tcl) that routes again
+# the signal wires on TopMetal2 that run too close to a wide strap; it
+# writes the flow variant eco that sign-off reads.
 TOP_ECO      := $(TOP_WORK)/results/ihp-sg13g2/otemanu_eq/eco
 TOP_ECO_FLOW := $(subst FLOW_VARIANT=base,FLOW_VARIANT=eco,$(TOP_FLOW))
 TOP_ECO1_FLOW := $(subst FLOW_VARIANT=base,FLOW_VARIANT=eco1,$(TOP_FLOW))

@@ -859,7 +859,10 @@ the partitions are not counted. The counts of each level are listed below.
 
 The final counts are the standard cells of each level's final database
 other than fillers and antenna diodes (549 in the partition and 343 in the
-top), read with OpenDB on run 35's layouts.
+top), read with OpenDB on run 35's layouts. Run 39's layouts hold 1,712
+antenna diodes in the partition and 1,875 in the top, most of them beside
+the pins of the SRAMs and partitions (``flow/block_diodes.tcl``), read the
+same way.
 
 The partition's logic is larger than estimated. Stand-alone syntheses of its
 units with the SRAMs as black boxes gave 35,900 cells and 8,960 registers

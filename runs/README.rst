@@ -469,6 +469,29 @@ produce the figure.
      - 0
      - 0
      - -
+   * - 39
+     - ``eq_carrier``
+     - rebuild in an empty build folder with a diode at each SRAM input;
+       whole sign-off with ``--record``, SIGNOFF PASS (29 checks); the
+       strict antenna form passes
+     - +0.086
+     - 0.000
+     - +0.061
+     - 0
+     - 0
+     - -
+   * - 39
+     - ``otemanu_eq``
+     - rebuild with the TopMetal2 pairs 6 um apart and diodes at the
+       blocks' pins; first whole run failed ``slack`` (-0.033 ns), then a
+       setup round with the slow corner alone; final whole run with
+       ``--record`` and the kit's extra rules: SIGNOFF PASS (30 checks)
+     - +0.138
+     - 0.000
+     - +0.054
+     - 0
+     - 0
+     - -
 
 2. Records
 ==========
@@ -513,8 +536,11 @@ build folder (34), that run from one commit, the layouts of release 1.0
 register latency (36), and both levels rebuilt with the equalizer's window
 fixes, the AXI4-Lite constraints and the frozen partition outline (37),
 and the top's ECO rounds again on that layout with both levels' whole
-sign-off runs (38). ``runs/signoff.csv`` holds the main figures of the
-latest whole runs with ``--record``, both from run 38. Runs 23, 25, 26, 29, 30 and 31 give sign-off's slack (setup at the slow corner, hold
+sign-off runs (38), and both levels rebuilt in an empty build folder with
+diodes at the hardened blocks' pins, the top's TopMetal2 pairs 6 um apart,
+a setup round with the slow corner alone and the top's drc with the kit's
+extra rules (39). ``runs/signoff.csv`` holds the main figures of the
+latest whole runs with ``--record``, both from run 39. Runs 23, 25, 26, 29, 30 and 31 give sign-off's slack (setup at the slow corner, hold
 at the worst corner). From run
 12 on, WNS, TNS and hold of a run that reached the clock tree are those after
 the tree's repair, and the overflow is the global route's total.
@@ -597,4 +623,7 @@ CI alone, which took 15 to 20 minutes on an idle machine.
    * - ``2c650ab``
      - 12 min
      - none
+   * - ``5b4d837``
+     - 11 min
+     - run 39's top sign-off and antenna decks
 
