@@ -109,14 +109,14 @@ The diodes that ``flow/block_diodes.tcl`` placed, from the route logs:
 
 .. code-block:: text
 
-   eq_carrier:  block_diodes: 1180 diodes: 1180 at block inputs, 0 beside gates that blocks drive; 0 clock pins and 256 SRAM outputs left out
+   eq_carrier:  block_diodes: 1180 diodes: 1180 at block inputs, 0 beside gates that blocks drive; 12 clock pins and 256 SRAM outputs left out
                 block_diodes: farthest diode 54.3 um from its pin (net5853)
    otemanu_eq:  block_diodes: 1821 diodes: 1444 at block inputs, 377 beside gates that blocks drive; 8 clock pins and 96 SRAM outputs left out
                 block_diodes: farthest diode 55.7 um from its pin (net15398)
 
-The partition's SRAM clock pins are pins of kind CLOCK in the SRAM's LEF and
-were left out before the count, so its report gives 0 clock pins. With
-them, the final layouts hold 1,712 diodes in the partition (1,180 at the
+The 12 clock pins are the SRAMs' A_CLK, B_CLK, A_BIST_CLK and B_BIST_CLK,
+which OpenDB on the final database shows without a diode. With the other
+diodes, the final layouts hold 1,712 diodes in the partition (1,180 at the
 SRAMs, 254 at its input pins, 278 from the flow's antenna repair and the ECO
 rounds) and 1,875 in the top (1,821 at the blocks, 54 from the repair),
 counted with OpenDB on the final databases. The partition's legalization
